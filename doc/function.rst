@@ -1,5 +1,5 @@
 ==============================================================================
-function.rst    Bit-exact function of the head
+Keypoint-descriptor head: function specification
 ==============================================================================
 
 1 Overview
@@ -155,8 +155,8 @@ state of another frame.
 8 Throughput
 ============
 
-With 64 lanes the head takes one position every 288 cycles of ``clk`` in
-steady state when ``kp_tready`` is high, within the required 300 cycles.
+With 64 lanes the head takes one position in at most 292 cycles of ``clk``
+in steady state when ``kp_tready`` is high, within the required 300 cycles.
 The bench measures the figure ``cycles_per_position`` as the mean number of
 cycles between accepted first beats of positions over at least two rows of
 320 positions.

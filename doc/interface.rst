@@ -1,5 +1,5 @@
 ==============================================================================
-interface.rst    Ports, registers, streams and resets of the head
+Keypoint-descriptor head: interface specification
 ==============================================================================
 
 1 Overview
@@ -10,12 +10,12 @@ positions on a 256-bit AXI4-Stream slave (``feat_``), emits keypoint records
 on a 128-bit AXI4-Stream master (``kp_``) and is configured over a 32-bit
 AXI4-Lite slave (``cfg_``). This document states what is seen at the ports
 and in the registers, fully enough to verify the head from it. The numerical
-function behind the records is given in the functional specification
-(``doc/function.rst``).
+function behind the records is given in the function specification.
 
 All streams and the register port follow the AXI4 and AXI4-Stream protocols.
 A transfer takes place on a rising clock edge at which both valid and ready
-are high. Every output of the head is driven from a register.
+are high. Every output of the head is driven from a register, except
+``scan_out``, which is tied low until the scan chains are stitched.
 
 2 Ports
 =======
@@ -170,7 +170,7 @@ pace at which the previous frame's last row is finished.
 A keypoint record is five beats: a header beat and four descriptor beats.
 Each frame ends with an end-of-frame record of one beat, sent after every
 keypoint record of that frame. Records of one frame are sent in the order in
-which the keypoints are decided (``doc/function.rst``, section 6).
+which the keypoints are decided (function specification, section 6.2).
 
 The header beat has ``kp_tuser`` = 2'b10 and ``kp_tlast`` low. Its fields
 are listed below; bits not listed are 0.
@@ -315,7 +315,8 @@ and every register access is answered SLVERR. An access that a core reset
 cuts ends with SLVERR. The reset returns every register to its reset value
 and ``FRAME_COUNT`` to 0, ends the frame in progress and drops every record
 not yet sent, including one partly sent. The weight memories keep their
-contents, unless a write to them was cut.
+contents. A weight write cut by the reset leaves the line it was storing
+undefined and every other line unchanged.
 
 After the reset the head waits for a frame start (3.2): it accepts and
 discards beats until one with ``feat_tuser[0]`` set.
@@ -333,7 +334,9 @@ frame in progress completes.
 -----------------
 
 An access may start in the first ``lite_clk`` cycle after ``lite_rst_n``
-rises, and is answered as in section 5 once the core domain is out of reset.
+rises. It is answered as in section 5 if the core domain is out of reset
+when the access is taken, and with SLVERR otherwise; it never waits for the
+core reset to end.
 A beat may be offered in the first ``clk`` cycle after ``rst_n`` rises; it is
 accepted once ``feat_tready`` rises.
 

@@ -1,5 +1,5 @@
 ==============================================================================
-units.rst    Unit boundaries and internal interfaces
+Keypoint-descriptor head: unit boundaries and internal interfaces
 ==============================================================================
 
 1 Hierarchy
@@ -137,6 +137,6 @@ At 32 lanes ``pw_part`` is two bits wide and counts four parts.
 
 The back's own interfaces (normalizer to compressor, compressor to peak
 selector, peak selector and emitter to the descriptor buffer) are internal to
-it. The compressor reports a centre to the peak selector only after that
-centre's descriptor is written, so that a record is never read before its
-descriptor.
+it. The compressor reports a centre to the peak selector, with its scale,
+only after that centre's descriptor is written, so that no keypoint is
+decided, and no record read, before its descriptor and scale exist.

@@ -1,0 +1,161 @@
+==============================================================================
+design_review.rst    Faults found in the plan and their fixes
+==============================================================================
+
+1 Findings
+==========
+
+The plan of the head was checked by working concrete cases through it: area
+and pin counts against the floorplan, timing budgets across boundaries and
+corners, the clock and power plans, and the hazards of the design itself.
+Every fault that a failing case could show is listed below with its severity,
+the fix now held in the specification, and the test or run that covers it.
+Bench runs are named by their ``+test`` argument. The functional specification
+is *Bit-exact function of the head*, the interface specification *Ports,
+registers, streams and resets of the head*, and the unit specification *Unit
+boundaries and internal interfaces*.
+
+=== ========================= ======== ====================== ================
+ID  Failing case              Severity Fix                    Covered by
+=== ========================= ======== ====================== ================
+R1  The sum of pointwise pass serious  The sequencer marks    ``+test=random``,
+    1 moved to the                     the last product of    ``+test=workload``
+    requantizer only when the          every pass and the sum (a frame
+    next position's first              moves on that mark.    followed by no
+    product arrived. Head              Head half 1 waits      input)
+    half 1 then used the               three cycles for the
+    previous position's                requantizer.
+    outputs, and the last
+    centre of a frame stayed
+    in the lanes when input
+    stopped.
+R2  Pass 0 read ``d[0]`` from serious  A three-cycle gap      The assertion in
+    the broadcast file in the          before pass 0, from    every bench run,
+    cycle of its write and             the requantizer depth, ``+test=random``
+    took the previous                  and an assertion that
+    position's value.                  no file entry is read
+                                       before its write for
+                                       the same position.
+R3  Row 239 and column 319    serious  Scores outside the map ``+test=peaks``
+    have no later score, so            count as lowest, and   (corners, edges
+    559 centres a frame were           the order of decisions and an empty
+    never decided or were              covers the last row    frame),
+    compared with the next             and column (functional ``+test=frames``
+    frame.                             specification, section (alternating
+                                       6.2). Score row -1 is  cameras back to
+                                       masked at a frame      back)
+                                       start.
+R4  A low ``feat_tready`` did serious  A centre, padding      ``+test=backpressure``
+    not stop the padding row,          centres included,
+    which overwrote                    starts only when its
+    descriptor and score               descriptor slot, score
+    slots of records held              slot and queue entry
+    back by ``kp_tready``.             hold nothing unsent.
+R5  The window release rule   serious  A slot is released     ``+test=frames``
+    deadlocked at a row end,           after its last reader, (next frame
+    or let the next frame              with rows counted      offered as the
+    overwrite row 238 while            across frames and each padding row
+    the padding row still              row carrying its y and starts)
+    read it.                           camera bit.
+R6  Each handshake between    serious  Both ends are cleared  ``+test=core_reset``,
+    the domains was cleared            while either domain is ``+test=lite_reset``,
+    by one reset only. A               in reset, and a        ``+test=both_resets``
+    reset of one domain made           request is taken only
+    a phantom access or an             with both out of
+    unmatched completion.              reset. A cut access
+                                       ends with SLVERR.
+R7  A core reset alone        serious  Input is discarded up  ``+test=core_reset``
+    dropped ``kp_tvalid``              to the next first beat
+    inside a record and took           of a frame. The header
+    mid-frame input as row 0.          beat is marked, and
+                                       the integration notes
+                                       require the receiver
+                                       to drop a cut record.
+R8  Multiplier and accumulate serious  A carry-save product   Placed timing at
+    in one stage needed about          register. The          SS with scan and
+    720 ps in LVT at SS, and           accumulate loop is a   OCV,
+    SLVT would break the 28%           3:2 row, a 24-bit      threshold-voltage
+    limit.                             adder and a mux, and   share script
+                                       LVT is named first.
+R9  Hold at FF into the SRAMs serious  SRAM clock pins on the Sign-off hold at
+    needs 58 ps against about          register tree, channel FF, hold buffer
+    40 ps of clock-to-output           registers on a leaf    count script
+    on 5,442 inputs, which             about 25 ps later, at
+    stock repair meets with            most one hold buffer
+    11,000 to 16,000 buffers.          an input.
+R10 100 ps of reserve in the  serious  Shifter one stage      Requantizer
+    requantizer's last stage           earlier with 100 ps of slack script at
+    cannot take round half to          slack, last stage only every layout,
+    even (170 to 270 ps at             saturation with 250    sign-off of the
+    SS).                               ps.                    ECO
+R11 ``LANES`` in steps of 8   minor    Only 32 and 64 lanes   Elaboration of
+    did not fit slices of 16           are supported.         both values in
+    or the pointwise weight                                   CI
+    layout.
+R12 A ``lite_clk`` tree       minor    The roots agree within Clock-balance
+    matched at SS alone                10 ps at the crossing  script at SS and
+    arrives 20 to 30 ps early          registers at SS and    FF on the final
+    at FF and fails hold on            FF, and crossing bits  layout
+    the crossing bits.                 get hold margin.
+R13 The synchronous reset did minor    The clock gate opens   Four-state reset
+    not reach registers                while its domain is in simulation
+    behind a closed clock              reset.
+    gate.
+R14 A weight load could       minor    ``CTRL.PAUSE`` holds   ``+test=weights``,
+    straddle a frame start,            input from the next    ``+test=regs``
+    and a continuous stream            frame start, and a
+    never left the head idle.          weight write during a
+                                       frame gets SLVERR.
+R15 Scan shift wrote random   minor    ``scan_mode`` disables Scan shift
+    words into the SRAMs, and          the SRAMs. The lite    simulation
+    the SoC's divider made             registers form chain   through every
+    ``lite_clk`` 50 MHz in             15 alone, and the SoC  chain
+    shift.                             bypasses its divider
+                                       in shift.
+C1  The score of centre (W-1, serious  The compressor reports ``+test=peaks``
+    H-1) is ready long before          a centre only after    with a keypoint
+    its descriptor, so its             its descriptor and     at (W-1, H-1)
+    record could be read               scale are written
+    before the descriptor was          (unit specification,
+    written.                           section 4).
+C2  Settings written during   serious  A frame keeps the      ``+test=peaks``
+    frame N reached its last           settings of its first  (threshold
+    two rows, decided after            beat to its last       written in frame
+    N+1 began. A new size              decision, and a frame  0),
+    between back-to-back               of a new size waits    ``+test=resize``
+    frames hung the input at           for idle (interface
+    a padding centre that              specification,
+    does not exist.                    sections 3.2 and 7).
+C3  The skew between the      minor    15 ps of port skew is  Sign-off timing
+    clock ports had no limit,          an integration         in both modes,
+    and a late ``lite_clk``            requirement, added to  clock-balance
+    at FF could eat the hold           the uncertainty        script at SS and
+    margin of core-to-lite             between the clocks.    FF on the final
+    bits.                                                     layout
+C4  The plan did not say      minor    Equal neighbours are   ``+test=peaks``
+    which centres are emitted          both keypoints         with two equal
+    when neighbouring scores           (functional            adjacent maxima
+    are equal.                         specification, section
+                                       6.1), and the record
+                                       queue and start rule
+                                       take a record for
+                                       every centre.
+=== ========================= ======== ====================== ================
+
+2 Checked without a fault
+=========================
+
+The following were recomputed from the plan and found to close:
+
+- the schedule of 292 cycles against the required 300
+- the capacities of the line buffer, descriptor buffer, pointwise weights and
+  the 64x256 pair, and the port use of the single-ported macros
+- the five-cycle path of each operand source
+- the outline of 458 x 229 um for 12,000 um2 of cells, with 444 um of macro
+  rows and a 57 um band
+- the pin pitch on the west edge
+- the SRAM read stage, with about 375 ps left after the derate
+- the broadcast and distribution stages, each under 100 um
+- the demand on M5 to M7 where the macro rows meet the band
+- the static IR drop with the bump assumption, about 2.1% at 50 mW of cell
+  power

@@ -1,0 +1,588 @@
+==============================================================================
+plan.rst    Design specification of the keypoint-descriptor head
+==============================================================================
+
+1 Design
+========
+
+The keypoint-descriptor head ``kdh`` is a flat ASAP7 block clocked at 1.47 GHz
+(680 ps) at the slow corner, SS at 0.63 V and 100 C. It takes 128-channel INT8
+feature positions of a 320 x 240 map in raster order, four 256-bit beats a
+position, and sends a record on a 128-bit stream for each keypoint it finds.
+For each position the head runs a 3x3 depthwise layer, a 128-to-128 pointwise
+layer and two 1x1 score heads on an array of INT8 lanes. It then normalizes
+the 128-component descriptor, codes each component to 4 bits, and keeps a
+centre as a keypoint where its weighted score is a 3x3 maximum above a
+threshold. Weights, thresholds and the frame size are set over a 32-bit
+AXI4-Lite port.
+
+The arithmetic is specified in *Bit-exact function of the head* (the
+functional specification), and what is seen at the ports and registers in
+*Ports, registers, streams and resets of the head* (the interface
+specification). This document gives the structure, schedule, clocking and
+floorplan that implement them. The block has a single level, and its sign-off
+timing is flat.
+
+The size is set by the parameter ``LANES``, planned at 64. Lanes are grouped
+in slices of 16, and at 64 lanes lane ``i`` works on channel ``i + 64h`` in
+half ``h`` of the channels. Only 32 and 64 divide the 128 channels into whole
+slices, and these are the two supported values. At 32 lanes there are two
+slices, each with ten line-buffer and two pointwise macros, and a position
+takes about twice as many cycles. Everything below is for 64 lanes.
+
+2 Data flow and units
+=====================
+
+2.1 Data flow
+-------------
+
+Data flows from west to east. The feature stream enters ``u_linebuf`` on the
+west edge, where each position is assembled in the current-row window (three
+positions of 1,024 bits in registers). Input row ``y`` completes centre row
+``y-1``. After the last input row of a frame, a padding row of zeros completes
+the last centre row without input.
+
+A position moves from the window into the line buffer once the slot that it
+overwrites has been read for the last time. Position ``(x, y)`` takes the slot
+of ``(x, y-2)`` after centre ``(x+1, y-1)`` has read it, or after centre
+``(W-1, y-1)`` when ``x`` is ``W-1``. Rows are counted across frames, and each
+row carries its ``y`` and camera bit. The first row of the next frame
+therefore enters at the pace of the previous frame's padding row.
+
+``u_seq`` runs the per-position schedule of section 3 and issues all operand
+reads. The lanes multiply and accumulate. Depthwise results are requantized
+per lane into the broadcast file ``u_bcast``, which hands one channel a cycle
+to all lanes for the pointwise layer. Each lane requantizes its own pointwise
+output, beside the pointwise weight macros, and sends it to ``u_norm``, where
+the 128 outputs converge. The lane also keeps its output for the score heads,
+whose 64 products a cycle are summed by ``u_reduce`` into four logits for
+``u_peak``.
+
+``u_norm`` forms the sum of squares, its reciprocal square root and the scaled
+components. ``u_comp`` codes them and writes the descriptor into the
+descriptor buffer. It reports the centre to ``u_peak`` only after the
+descriptor and its scale are written. No decision is taken before that report,
+and no record can be read before its descriptor exists, the last centre of a
+frame included. ``u_peak`` turns the logits into the weighted score through
+the softmax tables, keeps two rows of scores in the score buffer and decides
+the centres in the order of the functional specification, section 6.2.
+``u_emit`` reads each keypoint's descriptor from the descriptor buffer, sends
+the record on ``kp_``, and sends an end-of-frame record after the frame's last
+decision.
+
+Before it starts a centre, padding centres included, ``u_seq`` waits until the
+descriptor slot, score slot and record queue entry that the centre will use
+hold nothing still to be sent. The queue and this rule keep room for a whole
+record of five beats for each centre in flight, because equal neighbours are
+all keypoints and a plateau of equal scores can make each of its centres one.
+``feat_tready`` is high only while the window has room. When ``kp_tready`` is
+held low the whole head stops, and no record is lost.
+
+A frame takes its size, threshold and head shift at its first beat. ``u_seq``
+passes them on with each centre that it starts, and the last two rows of a
+frame, which are decided after the next frame has started, keep the settings
+of the frame they belong to. A frame of a new size is held at its first beat
+until the head is idle. Its first row could otherwise wait for padding centres
+of the previous frame that do not exist.
+
+``u_cfg`` holds the AXI4-Lite engine on ``lite_clk``, and the registers and
+the weight staging line on ``clk``. The weight memories are written only while
+the head is idle.
+
+2.2 Units
+---------
+
+The units, their places in the floorplan and their macros are listed below.
+Module names, boundaries and the signals between the units are given in *Unit
+boundaries and internal interfaces*.
+
+========== ==================================== ==============================
+Instance   Place                                Macros
+========== ==================================== ==============================
+u_linebuf  Band, west end, next to the feature  20 x 256x128, five a slice in
+           pins                                 the rows
+u_seq      Band, slice 1 and 2 boundary         None
+u_wbank    Rows and band, west part             4 x 256x128, one a slice in
+                                                the rows, and 2 x 64x256 in
+                                                the band
+u_lanes    Band, west part, slices              None
+           ``g_slice[0]`` to ``g_slice[3]``,
+           ``u_bcast`` beside ``u_seq``
+u_norm     Band, west end of the east part      None
+u_comp     Band, east part                      10 x 256x128 in the rows, east
+                                                part
+u_peak     Band, east part                      3 x 256x64 in the band
+u_emit     Band, east end, next to the keypoint None
+           pins
+u_cfg      Band, above the south pins near the  None
+           middle
+========== ==================================== ==============================
+
+3 Schedule
+==========
+
+3.1 Per-position schedule
+-------------------------
+
+The lanes run the phases below for each position, back to back. Each operand
+is 8 bits a lane. The line-buffer reads fall in the depthwise phase, and the
+two line-buffer writes of a position are placed in pointwise cycles, because
+the macros are single-ported.
+
+======================== ======== ====================== ====================
+Phase                    Cycles   Operand A              Operand B
+======================== ======== ====================== ====================
+Depthwise, 2 halves      18       Feature slice, line    Depthwise weight,
+                                  buffer (rows y-2, y-1) 64x256 pair
+                                  or window (row y)
+Gap before pass 0        3
+Pointwise, 2 passes      256      ``d[j]`` from the      Pointwise weight
+                                  broadcast file
+Head half 0, 4 logits    4        Lane's own ``p[i]``    Head weight, 64x256
+                                                         pair
+Gap before head half 1   3
+Head half 1, 4 logits    4        Lane's own ``p[i+64]`` Head weight, 64x256
+                                                         pair
+Spare for pass changes   4
+Planned total            292      300 required
+Measured                 Not run  Bench run
+                                  ``+test=workload``
+======================== ======== ====================== ====================
+
+The first gap lets the three requantizer stages write the depthwise results
+into the broadcast file before pass 0 reads them. An assertion in the lane
+array checks that no entry of the file is read before its write for the
+current position. The second gap waits for the requantized outputs of pass 1.
+
+The multiplier reduces its partial products to carry-save form in a register.
+The accumulate stage adds that pair with one 3:2 row and a 24-bit adder. The
+accumulate loop is a single cycle with no multiplier in it. The sequencer
+marks the last product of each pass. On that mark the sum moves to the
+requantizer and the next product loads the accumulator. A pass change
+therefore costs no cycle, and the last pass of a position drains without
+waiting for another position, at the end of a frame as well.
+
+At 292 cycles the 76,800 centres of a frame take 22.4 million cycles, or 15.3
+ms at 1.47 GHz, which is 65 frames/s. The required 300 cycles give 63.8
+frames/s. In a continuous stream the padding row of a frame is computed while
+the first row of the next frame enters, and adds no time. The schedule without
+the spare cycles is 288, the figure that the functional specification states
+for the steady state.
+
+3.2 Operand latency
+-------------------
+
+The sequencer interleaves the reads of both layers without a handshake, so
+every operand source has the same latency of five cycles. When the sequencer's
+address register loads at edge ``t``, the lane operand register loads that
+read's data at edge ``t+5``, through the stages listed below.
+
+===== ============================ ==================== ======================
+Edge  Line buffer, pointwise and   Broadcast file       Current-row window
+      64x256 pair
+===== ============================ ==================== ======================
+t     Sequencer address register   Sequencer channel    Sequencer tap register
+                                   register
+t+1   Slice address register       File read register   Window read register
+      beside the macros            (128:1 mux)
+t+2   Macro captures the address   Broadcast stage 1    Delay stage
+      (218 ps access)
+t+3   Read-data register in the    Broadcast stage 2    Delay stage
+      macro channel
+t+4   Slice distribution register  Broadcast stage 3    Delay stage
+t+5   Lane operand register        Lane operand         Lane operand register
+                                   register
+===== ============================ ==================== ======================
+
+In the score heads operand A is the lane's own pointwise output, held in the
+lane, and only the head weight is read. An assertion in the lane array checks
+the five cycles for each source, and the project's operand latency script
+reports the figure (``operand_latency_cycles``) from the netlist.
+
+4 Memories
+==========
+
+4.1 Capacities
+--------------
+
+The memories and their contents are listed below. Each capacity follows from
+the map width, the channel count and the word widths.
+
+================== ============== ================== ==========================
+Memory             Macros         Capacity           Contents
+================== ============== ================== ==========================
+Line buffer        20 x 256x128   5,120 x 128 bits   2 rows x 320 columns x
+                                                     1,024 bits, the full
+                                                     capacity
+Pointwise weights  4 x 256x128    256 x 512 bits     128 inputs x 2 passes, one
+                                                     word each
+64x256 pair        2 x 64x256     64 x 512 bits      18 depthwise, 8 head and 8
+                                                     scale words, 30 spare
+Descriptor buffer  10 x 256x128   2,560 x 128 bits   2 rows x 320 descriptors x
+                                                     512 bits, the full
+                                                     capacity
+Score buffer       3 x 256x64     768 x 64 bits      2 rows x 320 words of
+                                                     score and scale, 128 spare
+================== ============== ================== ==========================
+
+Each slice keeps its channels in five line-buffer macros. For one position a
+slice holds 16 channels of each half, 2 x 128 bits, and 2 rows x 320 columns x
+2 halves make 1,280 words of 128 bits, five macros of 256 words. A slice reads
+128 bits a cycle from one of its macros, 8 bits for each of its lanes. The
+same split gives each slice one pointwise macro, and each 64x256 macro (256
+bits) serves two slices. A descriptor of 128 codes of 4 bits is four words of
+128 bits, and two rows of 320 need 2,560 words, ten macros.
+
+4.2 Word layout and use
+-----------------------
+
+The words of the 64x256 pair follow the register map of the interface
+specification, section 5.1. Word ``n`` holds the 64-byte line at ``0x1000 +
+64n``. Depthwise tap ``t`` of half ``h`` is word ``2t + h`` (0 to 17), head
+logit ``k`` of half ``h`` is word ``32 + 2k + h`` (32 to 39), and ``md``,
+``sd``, ``mp`` and ``sp`` of half ``h`` are words ``40 + h``, ``42 + h``, ``44
++ h`` and ``46 + h``. Words 18 to 31 and 48 to 63 are spare. Pointwise word
+``2j + p`` holds input ``j`` for the outputs of pass ``p``, from the line at
+``0x4000 + 64(2j + p)``. In each 512-bit word, byte ``i`` belongs to lane
+``i``.
+
+The accesses of one position are listed below. The macros are single-ported,
+and the sequencer places the accesses so that no two meet on one macro in the
+same cycle.
+
+================== ========================== ================================
+Memory             Accesses a position        Placed in
+================== ========================== ================================
+Line buffer        12 reads and 2 writes a    Reads in the depthwise phase,
+                   slice                      writes in pointwise cycles
+Pointwise weights  256 reads                  Pointwise phase
+64x256 pair        34 reads (18 depthwise, 8  Depthwise and head phases, scale
+                   head, 8 scale)             words ahead of each
+                                              requantization
+Descriptor buffer  4 writes a centre, 4 reads Compressor and emitter
+                   a keypoint
+Score buffer       1 write a centre, reads of Peak selector
+                   the rows above
+================== ========================== ================================
+
+A macro's read data is valid only in the cycle after a read with ``ce_in``
+high. The wrappers hold ``ce_in`` low while ``scan_mode`` is high, so that
+scan shift writes no memory. The write masks are tied, and a write stores a
+whole word. Score row -1 is masked at a frame start and never read from the
+buffer.
+
+5 Clocks, resets and modes
+==========================
+
+5.1 Clocks
+----------
+
+The two clocks are listed below with their periods in each mode. Each is
+created on the port of the same name, and the constraints time them together
+because they are synchronous.
+
+========== ========== ========== ============================================
+Clock      func       shift      Source
+========== ========== ========== ============================================
+clk        680 ps     10 ns      SoC core clock, the test clock in shift
+lite_clk   1,360 ps   10 ns      ``clk`` divided by 2 in the SoC, rising
+                                 edges aligned, the test clock in shift with
+                                 the divider bypassed
+========== ========== ========== ============================================
+
+The AXI4-Lite engine and the ``cfg_irq`` register run on ``lite_clk``. All
+other state, the control registers included, is on ``clk``. No synchronizer
+stands between the clocks. Requests from the lite side and completions from
+the core side are toggled levels held until the other side answers, never
+single-cycle pulses, and each side can sample them at any of its edges. The
+two clock trees share no cell, and their roots are balanced at the crossing
+registers within the budget of section 8.
+
+The SoC keeps the skew between the ``clk`` and ``lite_clk`` ports within the
+limit that the integration notes give in section 1.1 (15 ps). The constraints
+add it to the uncertainty between the two clocks, 20 + 15 = 35 ps for setup
+and 8 + 15 = 23 ps for hold, and the crossing registers are given hold margin
+for it at FF.
+
+5.2 Resets
+----------
+
+The two resets are listed below. Each is active low and asynchronous at its
+port, and each is synchronized by two flip-flops into a synchronous,
+active-high reset of its domain.
+
+============ ========== ============== ========================================
+Port         Clock      Synchronizer   Internal reset
+============ ========== ============== ========================================
+rst_n        clk        u_rst_core     ``core_rst``
+lite_rst_n   lite_clk   u_rst_lite     ``lite_rst``
+============ ========== ============== ========================================
+
+The minimum lengths, and what a reset of one domain alone does, are given in
+the interface specification, section 6. The path from each reset port to its
+synchronizer is constrained to one core period (0.68 ns). A clock gate opens
+while its domain is in reset, and the synchronous reset reaches the registers
+behind it. Both ends of each handshake between the domains are cleared while
+either domain is in reset. Each domain reads the other's synchronized reset
+directly, which is safe because the clocks are synchronous, and a request is
+taken only when both domains are out of reset.
+
+5.3 Modes and scan
+------------------
+
+The two timing modes and their case analysis are listed below.
+
+======== ============================== ========== ========== ================
+Mode     Clocks                         scan_en    scan_mode  Port budgets
+======== ============================== ========== ========== ================
+func     ``clk`` 680 ps, ``lite_clk``   0          0          By edge, section
+         1,360 ps                                             6.4
+shift    Both 10 ns (100 MHz)           1          1          4 ns in and out
+======== ============================== ========== ========== ================
+
+Full scan uses 16 chains on ``scan_in[15:0]`` and ``scan_out[15:0]``, stitched
+by location after the first global placement. The registers on ``lite_clk``
+form chain 15 alone, because in shift mode the SoC drives ``lite_clk`` from
+the test clock with its divider bypassed. Chains 0 to 14 hold the core
+registers, balanced in length. ``scan_en`` opens all clock gates.
+``scan_mode`` bypasses the reset synchronizers and disables the SRAMs, and a
+functional reset must follow a scan test. The scan ports stand in the RTL with
+their outputs tied low until stitching. The scan shift simulation checks each
+chain on the netlist.
+
+6 Floorplan
+===========
+
+6.1 Outline
+-----------
+
+The die is a rectangle twice as wide as it is high. It is sized once, at RTL
+freeze, for a starting utilization of 62%, defined as the standard-cell area
+of the scan-inserted netlist, taps included, plus the macro area, over the
+core area. It never grows after that. The macro area follows from the macro
+sizes listed below.
+
+================== ====== ================ ============
+Macro              Count  Size (um)        Area (um2)
+================== ====== ================ ============
+fakeram_256x128    34     16.72 x 84       47,752.32
+fakeram7_64x256    2      33.25 x 46.8     3,112.20
+fakeram_256x64     3      16.72 x 42       2,106.72
+Total              39                      52,971.24
+================== ====== ================ ============
+
+With about 12,000 um2 of standard cells, the estimate for 82,000 cells, the
+core needs (12,000 + 52,971) / 0.62 = 104,790 um2, about 458 x 229 um. The
+core sits inside the 2:1 die with the same margin on each side, and the die is
+solved so that the core area gives 62%. The outline is fixed from the cell
+area of the first full-size synthesis with scan, whose run record gives the
+figure. The sizes below use the estimate.
+
+6.2 Macro rows
+--------------
+
+The 34 macros of 256x128 stand in two rows of 17, flush with the north and
+south core edges. Each row is 84 um tall. With a 2 um halo along each row, the
+band between them is 229 - 2 x 84 - 2 x 2 = 57 um high. Within a row, macros
+stand in facing pairs, one in MY and one in R0, with their pins on a shared
+channel of 16 um. The channel is wider than 14 um because narrower rows beside
+a macro get no tap cells. Neighbouring pairs stand back to back with a 2 um
+halo.
+
+The west part of a row starts at the west core edge and holds 12 macros in six
+facing pairs, 6 x (16.72 + 16 + 16.72) + 5 x 2 = 306.6 um. The east part holds
+5 macros, two facing pairs flush with the east core edge and one macro facing
+west, 2 x 49.44 + 16.72 + 2 x 2 = 119.6 um. The 458 - 306.6 - 119.6 = 31.8 um
+between the parts is the channel of that macro, which the lane outputs cross
+to reach the normalizer. At the least channel of 16 um a row would need 444.2
+um. Macro x origins sit on a 0.192 um grid (section 7.2), which adds a
+fraction of a micrometre to each channel.
+
+6.3 Slices and band
+-------------------
+
+The west part is split into four lane slices of about 77 um. Each slice has
+five line-buffer macros and one pointwise macro in the rows above and below
+it, three in each row, all within about 80 um of its lanes. Its read-data and
+distribution registers stand in its channels. The channels at the slice 0 and
+1 and the slice 2 and 3 boundaries each serve one macro of either slice, and
+the 64x256 macros stand in the band beside them. The contents of each span are
+listed below, with x from the west core edge.
+
+============ ============================== ==================================
+x (um)       Rows                           Band
+============ ============================== ==================================
+0 to 77      Slice 0, 5 line-buffer and     Lanes 0 to 15, ``u_linebuf``
+             pointwise macro 0              window at the west end
+77                                          64x256 macro 0 (lanes 0 to 31)
+77 to 153    Slice 1, 5 line-buffer and     Lanes 16 to 31
+             pointwise macro 1
+153                                         ``u_seq`` and ``u_bcast``
+153 to 230   Slice 2, 5 line-buffer and     Lanes 32 to 47, ``u_cfg`` near the
+             pointwise macro 2              south edge
+230                                         64x256 macro 1 (lanes 32 to 63)
+230 to 307   Slice 3, 5 line-buffer and     Lanes 48 to 63
+             pointwise macro 3
+307 to 458   Wide channel, then the         ``u_norm`` at the west end,
+             descriptor buffer, 5 macros a  ``u_comp``, ``u_peak`` with the
+             row                            three 256x64 macros, ``u_emit`` at
+                                            the east end
+============ ============================== ==================================
+
+The 64x256 macros (46.8 um tall) and the 256x64 macros (42 um tall) fit the 57
+um band. The 128 lane outputs converge on ``u_norm`` at the west end of the
+east part, up to about 310 um from the farthest lane, and their path carries
+register stages at the wire budget of section 8.
+
+6.4 Pins
+--------
+
+The pins are placed by edge as listed below. The budgets are input and output
+delays within the period of the port's clock.
+
+====== ================================ ====== ======== ========== ============
+Edge   Ports                            Pins   Layers   Clock      Budget
+====== ================================ ====== ======== ========== ============
+West   ``feat_``                        261    M4, M6   clk        270 ps
+East   ``kp_``                          133    M4, M6   clk        340 ps
+South  ``cfg_``                         115    M5       lite_clk   610 ps
+South  ``clk``, ``lite_clk``,           4      M5                  Resets
+       ``rst_n``, ``lite_rst_n``                                   asynchronous
+North  ``scan_``                        34     M5       clk        270 ps, 4 ns
+                                                                   in shift
+====== ================================ ====== ======== ========== ============
+
+West and east pins are spread over the height of the band, where their wires
+reach the logic without crossing a macro row. At 261 pins the west edge has
+about 0.22 um a pin over the 57 um band, against track pitches of 48 nm on M4
+and 64 nm on M6. South and north pins are on M5, which crosses the macro rows
+above the macros' obstructions on M1 to M4. No pin uses M7.
+
+7 Power grid and routing layers
+===============================
+
+7.1 Grid
+--------
+
+Signals are routed on M1 to M7. The power grid has followpin rails on M1 and
+M2, vertical straps on M5, and a mesh of horizontal M8 and vertical M9 straps.
+Over the macros the M5 straps also take the macros' supply pins on M4.
+
+7.2 Reserved M7 tracks
+----------------------
+
+The SoC reserves every third M7 track over the block. With M7 tracks at ``x =
+0.016 + 0.064 i`` um from the die's west edge, track ``i`` is reserved when
+``i mod 3 = 0``, that is at ``x_k = 0.016 + 0.192 k`` um. No M7 shape of the
+block, whether a wire, a pin or a via pad, may lie on a reserved track or
+closer than the M7 minimum spacing of 32 nm to a 32 nm wire on it. The router
+gets an M7 blockage on each reserved track and a matching reduction of M7
+capacity to two thirds.
+
+The M5 straps are placed from this rule. A wire on reserved track ``k`` covers
+``x_k`` +/- 0.016 um. With 32 nm of spacing, any other M7 shape must lie
+between ``x_k + 0.048`` and ``x_k + 0.144`` um, a window 96 nm wide that holds
+the two free tracks at ``x_k + 0.064`` and ``x_k + 0.128``. The V6 and V7 cuts
+are 32 nm and their M7 pads have no enclosure across the track, so a stack
+with one column of cuts has an M7 pad 32 nm wide, which fits on either free
+track at the minimum spacing. The M5 straps are therefore centred on the M5
+track at ``x = 0.108 + 0.192 k`` um, between the two free M7 tracks, and their
+pitch is a multiple of 0.192 um. Each M5-to-M8 stack has one column of cuts,
+with its M7 pad on one of the free tracks. Macro x origins sit on the same
+0.192 um grid, and the straps over the macros keep these positions.
+
+7.3 Static IR drop
+------------------
+
+The limit is 3% of the supply on each rail. The SoC is assumed to feed each
+rail from a bump array of 50 um pitch, staggered between VDD and VSS, and the
+analysis takes its sources only at those bump positions, not along the M9
+straps. The macro power is an estimate, because the SRAM models carry no
+power: 1.8 mW a 256x128, 2.0 mW a 64x256 and 1.0 mW a 256x64, in all 34 x 1.8
++ 2 x 2.0 + 3 x 1.0 = 68.2 mW. The cell power comes from the activity of the
+``+test=workload`` bench run.
+
+At planning, about 50 mW of cell power gives an estimated drop of 2.1%, and 3%
+would be reached above about 105 mW. The sign-off IR analysis of the routed
+layout gives the figure. The block's drop adds to that of the SoC, and the
+integration notes, section 4.3, set out how the limit is shared.
+
+8 Budgets
+=========
+
+The budgets of the implementation are listed below, each with the run that
+gives its measured figure. Figures that rest on the typical-only SRAM models
+are estimates.
+
+==================== ============================ ============================
+Budget               Figure                       Measured by
+==================== ============================ ============================
+Cycles a position    At most 292 planned, 300     ``+test=workload``
+                     required                     (``cycles_per_position``)
+Operand latency      5 cycles for every source    Lane array assertion,
+                                                  operand latency script
+SRAM read stage      240 ps access, about 375 ps  Sign-off setup at SS
+                     left for mux and wire        (estimate)
+Wire a cycle         About 100 um for broadcast   Placed and routed setup at
+                     and distribution stages      SS
+SLVT                 At most 28% of cells         Threshold-voltage share
+                                                  script
+Hold into SRAMs      58 ps at FF, at most one     Sign-off hold at FF, hold
+                     hold buffer a macro input    buffer count script
+Clock roots          ``clk`` and ``lite_clk``     Clock-balance script on the
+                     within 10 ps at the crossing final layout
+                     registers, at SS and FF
+Utilization          62% at the start             Floorplan check in CI
+Static IR drop       3% a rail                    Sign-off IR analysis
+M7                   Two tracks of every three    Floorplan check, sign-off
+                                                  routing
+Requantizer slack    Setup reserve of both        Requantizer slack script
+                     stages, section 9
+==================== ============================ ============================
+
+SRAM read stage. The macro captures the address at edge ``t+2`` and the
+read-data register in the channel takes the data at ``t+3``. Of the 680 ps, 20
+ps go to uncertainty. The access is 218 ps in the typical-only model and is
+taken as 240 ps with a 10% derate for the slow corner, or 252 ps with 5% OCV.
+That leaves 408 ps, or about 375 ps for the multiplexer and wire after the
+register's setup and OCV on the rest.
+
+Wire a cycle. One registered stage carries about 100 um of wire at SS. The
+broadcast file, at the slice 1 and 2 boundary, reaches lanes up to about 150
+um away in three registered stages, and each line-buffer and pointwise macro
+is within about 80 um of its slice's lanes.
+
+Threshold voltages. Synthesis uses LVT, named first so that flip-flops and
+clock buffers come from it, and RVT. The flow swaps a cell to SLVT only on a
+failing path. The accumulate loop closes in LVT because the multiplier's
+carry-save register keeps the multiplier out of it.
+
+Hold into the SRAMs. Each macro input needs 50 ps of hold at FF and 8 ps of
+uncertainty, 58 ps, against about 40 ps of clock-to-output from a register on
+the same clock. There are 5,442 such inputs, the address, data, write and chip
+enable of 34 macros of 256x128 (138 each), 2 of 64x256 (264 each) and 3 of
+256x64 (74 each), with the write masks tied. The SRAM clock pins hang on the
+register tree, and the registers in each channel that drive macro inputs take
+a leaf that arrives about 25 ps after the macro's clock pin at FF, which gives
+about 65 ps. Stock repair would otherwise add 11,000 to 16,000 buffers.
+
+Clock roots. The two trees share no cell. A ``lite_clk`` tree matched at SS
+alone can arrive 20 to 30 ps early at FF and fail hold on the crossing bits.
+The roots are therefore balanced at the crossing registers at both corners.
+
+9 Late change readiness
+=======================
+
+The pointwise requantizer is to change after sign-off from truncation to
+rounding half to even, as an ECO on the routed database with the outline, pins
+and macro placement kept. The requantizer is built so that rounding adds no
+pipeline stage and no latency.
+
+The shifter sits in the stage before the last, with at least 100 ps of setup
+slack at SS for the guard and sticky bits. The last stage holds only the
+saturation, with at least 250 ps of setup slack at SS for the round decision,
+the 8-bit increment and the saturation of 127 plus one. The 64 requantizers
+stand at the lane outputs beside the pointwise weight macros, and placement
+leaves at least 25% free area around them. The requantizer slack script
+reports both slacks at each layout, and the floorplan check reports the free
+area.
