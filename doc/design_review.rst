@@ -1,5 +1,5 @@
 ==============================================================================
-design_review.rst    Faults found in the plan and their fixes
+Keypoint-descriptor head: design review
 ==============================================================================
 
 1 Findings
@@ -10,10 +10,10 @@ and pin counts against the floorplan, timing budgets across boundaries and
 corners, the clock and power plans, and the hazards of the design itself.
 Every fault that a failing case could show is listed below with its severity,
 the fix now held in the specification, and the test or run that covers it.
-Bench runs are named by their ``+test`` argument. The functional specification
-is *Bit-exact function of the head*, the interface specification *Ports,
-registers, streams and resets of the head*, and the unit specification *Unit
-boundaries and internal interfaces*.
+Bench runs are named by their ``+test`` argument. The function, interface
+and unit specifications are the documents *Keypoint-descriptor head: function
+specification*, *interface specification* and *unit boundaries and internal
+interfaces*.
 
 === ========================= ======== ====================== ================
 ID  Failing case              Severity Fix                    Covered by

@@ -1,5 +1,5 @@
 ==============================================================================
-integration.rst    Integration notes for the SoC
+Keypoint-descriptor head: integration notes
 ==============================================================================
 
 The keypoint-descriptor head ``kdh`` is a flat hard block in ASAP7, timed at

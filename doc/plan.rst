@@ -1,5 +1,5 @@
 ==============================================================================
-plan.rst    Design specification of the keypoint-descriptor head
+Keypoint-descriptor head: design specification
 ==============================================================================
 
 1 Design
@@ -16,10 +16,8 @@ centre as a keypoint where its weighted score is a 3x3 maximum above a
 threshold. Weights, thresholds and the frame size are set over a 32-bit
 AXI4-Lite port.
 
-The arithmetic is specified in *Bit-exact function of the head* (the
-functional specification), and what is seen at the ports and registers in
-*Ports, registers, streams and resets of the head* (the interface
-specification). This document gives the structure, schedule, clocking and
+The arithmetic is specified in the function specification, and what is seen
+at the ports and registers in the interface specification. This document gives the structure, schedule, clocking and
 floorplan that implement them. The block has a single level, and its sign-off
 timing is flat.
 
