@@ -1,0 +1,283 @@
+// =============================================================================
+// kdh_lane.sv    One INT8 multiply-accumulate lane
+// =============================================================================
+
+module kdh_lane #(
+  parameter int PARTS = 2
+) (
+  // Gated clocks, one for each register group
+  input  logic                             clk_operand,
+  input  logic                             clk_product,
+  input  logic                             clk_acc,
+  input  logic                             clk_rq_partial,
+  input  logic                             clk_rq_product,
+  input  logic                             clk_rq_shift,
+  input  logic                             clk_rq_result,
+  input  logic [PARTS-2:0]                 clk_own,
+  input  logic                             clk_mult,
+  input  logic                             clk_shift,
+
+  // Operand selection
+  input  logic [1:0]                       a_select,
+  input  logic [$clog2(PARTS)-1:0]         own_part,
+  input  logic [7:0]                       feature,
+  input  logic [7:0]                       broadcast,
+  input  logic [7:0]                       weight,
+
+  // Accumulate and scale controls
+  input  logic                             first,
+  input  logic                             mult_load,
+  input  logic                             shift_load,
+
+  output logic [15:0]                      product,
+  output logic [7:0]                       result
+);
+
+  localparam logic [1:0] A_FEATURE   = 2'd0;
+  localparam logic [1:0] A_BROADCAST = 2'd1;
+
+  localparam int SCALES = 2 * PARTS;
+
+  function automatic logic [15:0] csa16_sum(logic [15:0] a, logic [15:0] b, logic [15:0] c);
+    return a ^ b ^ c;
+  endfunction
+
+  function automatic logic [15:0] csa16_carry(logic [15:0] a, logic [15:0] b, logic [15:0] c);
+    return ((a & b) | (a & c) | (b & c)) << 1;
+  endfunction
+
+  function automatic logic [30:0] csa31_sum(logic [30:0] a, logic [30:0] b, logic [30:0] c);
+    return a ^ b ^ c;
+  endfunction
+
+  function automatic logic [30:0] csa31_carry(logic [30:0] a, logic [30:0] b, logic [30:0] c);
+    return ((a & b) | (a & c) | (b & c)) << 1;
+  endfunction
+
+  // ===========================================================================
+  // Scales and own pointwise outputs
+  // ===========================================================================
+
+  // Multipliers and shifts sit in two rings in the order of the requantizer
+  // passes of a position (depthwise parts, then pointwise parts). A ring
+  // turns by one with each pass and the scale in use is always entry 0,
+  // which needs no select. Loading shifts the new value in at the far end.
+  logic [7:0] mult_ring  [SCALES];
+  logic [4:0] shift_ring [SCALES];
+
+  always_ff @(posedge clk_mult) begin
+    for (int k = 0; k < SCALES - 1; k++) begin
+      mult_ring[k] <= mult_ring[k+1];
+    end
+    mult_ring[SCALES-1] <= mult_load ? weight : mult_ring[0];
+  end
+
+  always_ff @(posedge clk_shift) begin
+    for (int k = 0; k < SCALES - 1; k++) begin
+      shift_ring[k] <= shift_ring[k+1];
+    end
+    shift_ring[SCALES-1] <= shift_load ? weight[4:0] : shift_ring[0];
+  end
+
+  // The last part stays in the result register until the heads have read it
+  logic [7:0] own [PARTS];
+
+  for (genvar q = 0; q < PARTS - 1; q++) begin : g_part
+    logic [7:0] own_q;
+
+    always_ff @(posedge clk_own[q]) begin
+      own_q <= result;
+    end
+
+    assign own[q] = own_q;
+  end
+
+  assign own[PARTS-1] = result;
+
+  // ===========================================================================
+  // Operands
+  // ===========================================================================
+
+  logic [7:0] operand_a;
+  logic [7:0] operand_b;
+  logic [7:0] next_a;
+
+  always_comb begin
+    case (a_select)
+      A_FEATURE:   next_a = feature;
+      A_BROADCAST: next_a = broadcast;
+      default:     next_a = own[own_part];
+    endcase
+  end
+
+  always_ff @(posedge clk_operand) begin
+    operand_a <= next_a;
+    operand_b <= weight;
+  end
+
+  // ===========================================================================
+  // Multiplier to carry-save form
+  // ===========================================================================
+
+  // Baugh-Wooley rows with an added 2^8 sum to the product plus 2^15. All
+  // rows are positive and their sum stays below 2^16, which keeps every
+  // carry inside the 16-bit vectors.
+  logic [15:0] row [9];
+
+  always_comb begin
+    for (int i = 0; i < 7; i++) begin
+      row[i] = 16'({operand_a[6:0] & {7{operand_b[i]}}}) << i;
+    end
+    row[0][14] = operand_a[7] & operand_b[7];
+    row[1][8]  = 1'b1;
+    row[7]     = {2'b00, ~(operand_b[6:0] & {7{operand_a[7]}}), 7'b0};
+    row[8]     = {2'b00, ~(operand_a[6:0] & {7{operand_b[7]}}), 7'b0};
+  end
+
+  logic [15:0] sum1 [3];
+  logic [15:0] carry1 [3];
+  logic [15:0] sum2 [2];
+  logic [15:0] carry2 [2];
+  logic [15:0] sum3;
+  logic [15:0] carry3;
+  logic [15:0] sum4;
+  logic [15:0] carry4;
+
+  always_comb begin
+    for (int g = 0; g < 3; g++) begin
+      sum1[g]   = csa16_sum(row[3*g], row[3*g+1], row[3*g+2]);
+      carry1[g] = csa16_carry(row[3*g], row[3*g+1], row[3*g+2]);
+    end
+    sum2[0]   = csa16_sum(sum1[0], carry1[0], sum1[1]);
+    carry2[0] = csa16_carry(sum1[0], carry1[0], sum1[1]);
+    sum2[1]   = csa16_sum(carry1[1], sum1[2], carry1[2]);
+    carry2[1] = csa16_carry(carry1[1], sum1[2], carry1[2]);
+    sum3      = csa16_sum(sum2[0], carry2[0], sum2[1]);
+    carry3    = csa16_carry(sum2[0], carry2[0], sum2[1]);
+    sum4      = csa16_sum(sum3, carry3, carry2[1]);
+    carry4    = csa16_carry(sum3, carry3, carry2[1]);
+  end
+
+  // The five low carry bits are zero by the row offsets
+  logic [15:0] partial_sum;
+  logic [15:5] partial_carry;
+  logic        acc_load;
+
+  // A copy of the first-product flag in every lane keeps its fan-out out of
+  // the accumulate loop
+  always_ff @(posedge clk_product) begin
+    partial_sum   <= sum4;
+    partial_carry <= carry4[15:5];
+    acc_load      <= first;
+  end
+
+  // ===========================================================================
+  // Accumulator
+  // ===========================================================================
+
+  // The bias of 2^15 is removed by inverting the top bit of the sum row and
+  // sign-extending it, at no cost in adders.
+  logic [23:0] acc;
+  logic [23:0] acc_base;
+  logic [23:0] addend_sum;
+  logic [23:0] addend_carry;
+  logic [23:0] row_sum;
+  logic [23:0] row_carry;
+
+  always_comb begin
+    acc_base     = acc_load ? 24'd0 : acc;
+    addend_sum   = {{9{~partial_sum[15]}}, partial_sum[14:0]};
+    addend_carry = {8'd0, partial_carry, 5'd0};
+    row_sum      = acc_base ^ addend_sum ^ addend_carry;
+    row_carry    = {((acc_base[22:0] & addend_sum[22:0]) | (acc_base[22:0] & addend_carry[22:0]) | (addend_sum[22:0] & addend_carry[22:0])), 1'b0};
+  end
+
+  always_ff @(posedge clk_acc) begin
+    acc <= row_sum + row_carry;
+  end
+
+  assign product = acc[15:0];
+
+  // ===========================================================================
+  // Requantizer: multiply, add, shift, saturate
+  // ===========================================================================
+
+  // Rows of the signed accumulator times the unsigned multiplier. The sign
+  // bit of each row is inverted and the constant 2^30 + 2^22 makes up for
+  // it, so that no row needs sign extension.
+  logic [7:0]  mult;
+  logic [21:0] acc_low;
+  logic        acc_sign;
+  logic [30:0] mult_row [8];
+
+  always_comb begin
+    mult     = mult_ring[0];
+    acc_low  = acc[21:0];
+    acc_sign = acc[22];
+    for (int j = 0; j < 8; j++) begin
+      mult_row[j] = 31'({~(mult[j] & acc_sign), acc_low & {22{mult[j]}}}) << j;
+    end
+    mult_row[0][22] = mult[0] & acc_sign;
+    mult_row[0][23] = ~(mult[0] & acc_sign);
+    mult_row[0][30] = 1'b1;
+  end
+
+  logic [30:0] msum1 [2];
+  logic [30:0] mcarry1 [2];
+  logic [30:0] msum2 [2];
+  logic [30:0] mcarry2 [2];
+  logic [30:0] msum3;
+  logic [30:0] mcarry3;
+  logic [30:0] msum4;
+  logic [30:0] mcarry4;
+
+  always_comb begin
+    for (int g = 0; g < 2; g++) begin
+      msum1[g]   = csa31_sum(mult_row[3*g], mult_row[3*g+1], mult_row[3*g+2]);
+      mcarry1[g] = csa31_carry(mult_row[3*g], mult_row[3*g+1], mult_row[3*g+2]);
+    end
+    msum2[0]   = csa31_sum(msum1[0], mcarry1[0], msum1[1]);
+    mcarry2[0] = csa31_carry(msum1[0], mcarry1[0], msum1[1]);
+    msum2[1]   = csa31_sum(mcarry1[1], mult_row[6], mult_row[7]);
+    mcarry2[1] = csa31_carry(mcarry1[1], mult_row[6], mult_row[7]);
+    msum3      = csa31_sum(msum2[0], mcarry2[0], msum2[1]);
+    mcarry3    = csa31_carry(msum2[0], mcarry2[0], msum2[1]);
+    msum4      = csa31_sum(msum3, mcarry3, mcarry2[1]);
+    mcarry4    = csa31_carry(msum3, mcarry3, mcarry2[1]);
+  end
+
+  logic [30:0] rq_sum;
+  logic [30:5] rq_carry;
+
+  always_ff @(posedge clk_rq_partial) begin
+    rq_sum   <= msum4;
+    rq_carry <= mcarry4[30:5];
+  end
+
+  logic [30:0] rq_product;
+
+  always_ff @(posedge clk_rq_product) begin
+    rq_product <= rq_sum + {rq_carry, 5'd0};
+  end
+
+  // Shift stage, kept short for guard and sticky bits of a rounding mode
+  logic [30:0] rq_shifted;
+
+  always_ff @(posedge clk_rq_shift) begin
+    rq_shifted <= $signed(rq_product) >>> shift_ring[0];
+  end
+
+  // Saturation only
+  logic       in_range;
+  logic [7:0] saturated;
+
+  always_comb begin
+    in_range  = (rq_shifted[30:7] == '0) || (rq_shifted[30:7] == '1);
+    saturated = in_range ? rq_shifted[7:0] : {rq_shifted[30], {7{~rq_shifted[30]}}};
+  end
+
+  always_ff @(posedge clk_rq_result) begin
+    result <= saturated;
+  end
+
+endmodule
