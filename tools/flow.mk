@@ -1,0 +1,54 @@
+# ==============================================================================
+# flow.mk    Tool commands and the flow invocation
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Tools
+# ------------------------------------------------------------------------------
+
+SYNTHESIS     := gatesyn
+LAYOUT        := /usr/local/bin/laypnr
+VIEWER        := openroad
+THREADS       := 4
+
+export FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR  := $(FLOW_HOME)/platforms/asap7
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+# gatesyn reads the RTL, the slow corner and the SDC, and writes the netlist.
+SYNTHESIZE     = $(SYNTHESIS) tools/synth.tcl $(KDH_NETLIST) $(KDH_SDC) $(KDH_BUILD)/reports $(RTL_FILES)
+
+# ------------------------------------------------------------------------------
+# Layout flow
+# ------------------------------------------------------------------------------
+
+# The flow runs on laypnr. Its own synthesis never runs: the netlist is put
+# in place as 1_2_yosys.v, and -o keeps make from rebuilding it.
+ORFS_WORK      = $(abspath $(KDH_BUILD))/flow
+ORFS_RESULTS   = $(ORFS_WORK)/results/asap7/kdh/base
+ORFS_REPORTS   = $(ORFS_WORK)/reports/asap7/kdh/base
+ORFS_LOGS      = $(ORFS_WORK)/logs/asap7/kdh/base
+
+# The platform sets DONT_USE_CELLS itself, so the full list goes on the
+# command line. DFFHQx4 has no scan twin. The platform also bars SDF*, which
+# would keep repair from sizing the scan flops that replace every flop.
+ORFS_DONT_USE  = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+         DESIGN_CONFIG=$(abspath flow/config.mk) \
+         OPENROAD_EXE=$(LAYOUT) NUM_CORES=$(THREADS) \
+         WORK_HOME=$(ORFS_WORK) \
+         KDH_NETLIST=$(abspath $(KDH_NETLIST)) KDH_SDC=$(abspath $(KDH_SDC)) \
+         DONT_USE_CELLS='$(ORFS_DONT_USE)' \
+         -o $(ORFS_RESULTS)/1_2_yosys.v -o $(ORFS_RESULTS)/1_2_yosys.sdc
+
+# ------------------------------------------------------------------------------
+# Pictures
+# ------------------------------------------------------------------------------
+
+# laypnr draws no picture, and openroad cannot read laypnr's database, so the
+# picture comes from the DEF.
+PICTURE        = QT_QPA_PLATFORM=offscreen $(VIEWER) -exit -no_init -no_splash
