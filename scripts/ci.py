@@ -1,0 +1,304 @@
+#!/usr/bin/env python3
+# ==============================================================================
+# ci.py    Check steps of the kdh block, in order
+# ==============================================================================
+
+import argparse
+import filecmp
+import os
+import re
+import shutil
+import signal
+import subprocess
+import sys
+import tempfile
+import time
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+LOG_DIR = ROOT / "build" / "ci"
+PENDING = ROOT / "signoff" / "pending"
+PLACE_SUMMARY = ROOT / "build" / "kdh" / "reports" / "place_summary.rpt"
+VERDICTS = ("SIGNOFF PARTIAL", "SIGNOFF OPEN", "SIGNOFF PASS")
+
+MINUTE = 60
+
+
+class StepFailed(Exception):
+    pass
+
+
+# ------------------------------------------------------------------------------
+# Running commands
+# ------------------------------------------------------------------------------
+
+def run(command, log, timeout):
+    """Run a shell command into the log and return its output."""
+    log.write(f"$ {command}\n")
+    log.flush()
+    process = subprocess.Popen(
+        command, shell=True, executable="/bin/bash", cwd=ROOT,
+        stdout=subprocess.PIPE, stderr=subprocess.STDOUT,
+        stdin=subprocess.DEVNULL, start_new_session=True, text=True,
+        errors="replace")
+    try:
+        output, _ = process.communicate(timeout=timeout)
+    except subprocess.TimeoutExpired:
+        # The whole process group goes, since make and the tools fork.
+        os.killpg(process.pid, signal.SIGTERM)
+        try:
+            output, _ = process.communicate(timeout=30)
+        except subprocess.TimeoutExpired:
+            os.killpg(process.pid, signal.SIGKILL)
+            output, _ = process.communicate()
+        log.write(output.rstrip("\n") + "\n")
+        raise StepFailed(f"timed out after {timeout} s")
+    log.write(output.rstrip("\n") + "\n")
+    log.write(f"exit {process.returncode}\n")
+    if process.returncode == 127:
+        raise StepFailed("command not found")
+    return process.returncode, output
+
+
+def plain(command):
+    def step(log, timeout):
+        status, _ = run(command, log, timeout)
+        if status != 0:
+            raise StepFailed(f"exit {status}")
+        return ""
+    return step
+
+
+def signoff(command):
+    def step(log, timeout):
+        status, output = run(command, log, timeout)
+        lines = output.strip().splitlines()
+        verdict = lines[-1].strip() if lines else ""
+        if status != 0:
+            raise StepFailed(f"exit {status}, {verdict or 'no verdict'}")
+        if not verdict.startswith(VERDICTS):
+            raise StepFailed(f"verdict '{verdict}'")
+        return verdict
+    return step
+
+
+# ------------------------------------------------------------------------------
+# Open items
+# ------------------------------------------------------------------------------
+
+def pending_rows():
+    """Rows of signoff/pending as (key, reason)."""
+    rows = []
+    if PENDING.exists():
+        for line in PENDING.read_text().splitlines():
+            if not line.strip() or line.lstrip().startswith("#"):
+                continue
+            key, _, reason = line.strip().partition(" ")
+            rows.append((key, reason.strip()))
+    return rows
+
+
+def own_rows(key):
+    return [reason for name, reason in pending_rows() if name == key]
+
+
+def failing_items(output):
+    """Items a check script reports as FAIL, or its summary if it has none."""
+    items = re.findall(r"^FAIL\s+(\w+)\s", output, re.MULTILINE)
+    if items:
+        return items, True
+    summary = re.findall(r"^FAIL:\s*(.*)$", output, re.MULTILINE)
+    return summary or ["no FAIL line"], False
+
+
+def check_script(script, arguments):
+    key = Path(script).stem
+
+    def step(log, timeout):
+        status, output = run(f"python3 {script} {arguments}", log, timeout)
+        rows = own_rows(key)
+        if status == 0:
+            return f"note: signoff/pending row '{key}' covers nothing" if rows else ""
+        items, named = failing_items(output)
+        if not rows:
+            raise StepFailed(f"exit {status}: {'; '.join(items)}")
+
+        # A named item counts as listed when a row's reason names it, with
+        # spaces for underscores. A script without named items is covered
+        # by any row under its key, so keep such rows short-lived.
+        missed = []
+        for item in items:
+            words = item.replace("_", " ").lower()
+            if named and not any(words in reason.lower() or item in reason for reason in rows):
+                missed.append(item)
+        if missed or "no FAIL line" in items:
+            raise StepFailed(f"exit {status}: not listed: {'; '.join(missed or items)}")
+        return "expected miss: " + "; ".join(f"{key}  {reason}" for reason in rows)
+    return step
+
+
+# ------------------------------------------------------------------------------
+# Steps of their own
+# ------------------------------------------------------------------------------
+
+def cases(log, timeout):
+    """Regenerate the cases in a copy of the tree and compare with HEAD."""
+    with tempfile.TemporaryDirectory(prefix="kdh-cases-") as scratch:
+        scratch = Path(scratch)
+        tree = scratch / "tree"
+        committed = scratch / "committed"
+        shutil.copytree(ROOT, tree, symlinks=True,
+                        ignore=shutil.ignore_patterns("build", ".git", "__pycache__", "cases"))
+        (tree / "tests" / "cases").mkdir(parents=True)
+        committed.mkdir()
+
+        status, _ = run(f"git archive HEAD tests/cases | tar -x -C {committed}", log, timeout)
+        if status != 0:
+            raise StepFailed("committed tests/cases not readable")
+        status, _ = run(f"cd {tree} && python3 scripts/gen_cases.py", log, timeout)
+        if status != 0:
+            raise StepFailed(f"gen_cases.py exit {status}")
+
+        old_dir = committed / "tests" / "cases"
+        new_dir = tree / "tests" / "cases"
+        old = {p.relative_to(old_dir) for p in old_dir.rglob("*") if p.is_file()}
+        new = {p.relative_to(new_dir) for p in new_dir.rglob("*") if p.is_file()}
+
+        # Loose files beside the case folders (README.md) are not generated.
+        old = {p for p in old if len(p.parts) > 1}
+        differ = sorted(str(p) for p in old & new
+                        if not filecmp.cmp(old_dir / p, new_dir / p, shallow=False))
+        differ += sorted(f"{p} (not committed)" for p in new - old)
+        differ += sorted(f"{p} (not generated)" for p in old - new)
+        for name in differ:
+            log.write(f"differs: {name}\n")
+        if differ:
+            raise StepFailed(f"{len(differ)} case files differ, first {differ[0]}")
+        return f"{len(new)} case files as committed"
+
+
+def placed_slack(log, timeout):
+    log.write(f"reading {PLACE_SUMMARY}\n")
+    if not PLACE_SUMMARY.exists():
+        raise StepFailed(f"{PLACE_SUMMARY.relative_to(ROOT)} missing")
+    match = re.search(r"^Setup WNS, slow \(ps\)\s+(-?[\d.]+)\s*$",
+                      PLACE_SUMMARY.read_text(), re.MULTILINE)
+    if not match:
+        raise StepFailed("no setup WNS in the place summary")
+    wns = float(match.group(1))
+    log.write(f"setup WNS {wns} ps\n")
+    if wns >= 0:
+        return f"WNS {wns} ps"
+    rows = own_rows("placed_setup")
+    if rows:
+        return f"WNS {wns} ps, expected miss: placed_setup  {rows[0]}"
+    raise StepFailed(f"WNS {wns} ps")
+
+
+def equiv_command():
+    makefile = (ROOT / "Makefile").read_text() if (ROOT / "Makefile").exists() else ""
+    if re.search(r"^\s*-?include\s+.*tools/equiv\.mk", makefile, re.MULTILINE):
+        return "make equiv"
+    return "make -f Makefile -f tools/equiv.mk equiv"
+
+
+# ------------------------------------------------------------------------------
+# Step list
+# ------------------------------------------------------------------------------
+
+STEPS = [
+    ("model", 10, plain("python3 -m pytest -q tests/test_model.py")),
+    ("cases", 10, cases),
+    ("function", 60, signoff("signoff run signoff/kdh.toml --only lock,design,bench,mutants "
+                             "--out build/signoff/ci-function")),
+    ("flow", 60, plain("make place")),
+    ("early", 10, signoff("signoff run signoff/kdh.toml --early build/kdh/placed.def "
+                          "--out build/signoff/ci-early")),
+    ("equiv", 30, plain(equiv_command())),
+    ("utilization", 10, check_script("scripts/check_utilization.py", "build/kdh/floorplan.def")),
+    ("slvt", 10, check_script("scripts/check_slvt.py", "build/kdh/placed.def")),
+    ("m7", 10, check_script("scripts/check_m7_tracks.py", "build/kdh/placed.def")),
+    ("floorplan", 10, check_script("scripts/check_floorplan.py",
+                                   "--placed build/kdh/placed.def --floorplan build/kdh/floorplan.def")),
+    ("placed_slack", 10, placed_slack),
+]
+NAMES = [name for name, _, _ in STEPS]
+AFTER_FLOW = NAMES[NAMES.index("flow") + 1:]
+
+
+def name_list(text):
+    names = [name for name in text.split(",") if name]
+    unknown = [name for name in names if name not in NAMES]
+    if unknown:
+        raise argparse.ArgumentTypeError(f"no step {', '.join(unknown)}; steps: {' '.join(NAMES)}")
+    return names
+
+
+def timeout_override(text):
+    name, _, seconds = text.partition("=")
+    if name not in NAMES or not seconds.isdigit():
+        raise argparse.ArgumentTypeError(f"expected STEP=SECONDS, got {text}")
+    return name, int(seconds)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Run the check steps of the kdh block.")
+    parser.add_argument("--only", type=name_list, help="steps to run, with commas between them")
+    parser.add_argument("--skip", type=name_list, default=[], help="steps not to run")
+    parser.add_argument("--timeout", type=timeout_override, action="append", default=[],
+                        metavar="STEP=SECONDS", help="another time-out for a step")
+    parser.add_argument("--list", action="store_true", help="print the steps and stop")
+    args = parser.parse_args()
+
+    limits = {name: minutes * MINUTE for name, minutes, _ in STEPS}
+    limits.update(dict(args.timeout))
+    if args.list:
+        for name in NAMES:
+            print(f"{name:<13} {limits[name]:>5} s")
+        return 0
+
+    LOG_DIR.mkdir(parents=True, exist_ok=True)
+    chosen = [name for name in (args.only or NAMES) if name not in args.skip]
+    passed = failed = skipped = 0
+    flow_failed = False
+
+    for name, _, action in STEPS:
+        if name not in chosen:
+            skipped += 1
+            print(f"SKIP  {name:<13}", flush=True)
+            continue
+
+        start = time.monotonic()
+        with open(LOG_DIR / f"{name}.log", "w") as log:
+            try:
+                # Steps after flow read its layout, so they fail with it.
+                if flow_failed and name in AFTER_FLOW:
+                    raise StepFailed("flow failed")
+                detail = action(log, limits[name])
+                result = "PASS"
+            except StepFailed as error:
+                detail = str(error)
+                result = "FAIL"
+            except Exception as error:
+                detail = f"{type(error).__name__}: {error}"
+                result = "FAIL"
+            log.write(f"{result} {detail}\n")
+        seconds = time.monotonic() - start
+
+        if result == "PASS":
+            passed += 1
+        else:
+            failed += 1
+            flow_failed = flow_failed or name == "flow"
+        suffix = f"  {detail}" if detail else ""
+        print(f"{result}  {name:<13} {seconds:7.1f} s{suffix}", flush=True)
+
+    closing = f"{passed} passed, {failed} failed"
+    if skipped:
+        closing += f", {skipped} skipped"
+    print(closing)
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
