@@ -157,10 +157,16 @@ change meanwhile.
 3.3 Flow control
 ----------------
 
-Within a frame the head takes a beat whenever it has room for it. It stops
-taking input (``feat_tready`` low) when the record stream is held back and a
-descriptor or score that is still to be sent would otherwise be overwritten,
-so no record is lost under any pattern of ``kp_tready``. A frame that follows
+Within a frame the head takes a beat whenever it has room for it, but never
+in two consecutive cycles: ``feat_tready`` is low in the cycle after every
+accepted beat, because the stream is registered at the boundary. A position
+therefore takes at least eight cycles to enter, against 288 for its
+schedule.
+
+The head also stops taking input (``feat_tready`` low) when the record stream
+is held back and a descriptor or score that is still to be sent would
+otherwise be overwritten, so no record is lost under any pattern of
+``kp_tready``. A frame that follows
 another of the same size may be offered at once; its positions enter at the
 pace at which the previous frame's last row is finished.
 

@@ -145,6 +145,7 @@ module kdh #(
   logic [2:0]           op_tag;
   logic                 bcast_read;
   logic [6:0]           bcast_channel;
+  logic [15:0]          bcast_select;
 
   // Operands
   logic [8*LANES-1:0]   feat_data;
@@ -347,6 +348,7 @@ module kdh #(
     .op_tag            (op_tag),
     .bcast_read        (bcast_read),
     .bcast_channel     (bcast_channel),
+    .bcast_select      (bcast_select),
     .centre_start      (centre_start),
     .centre_x          (centre_x),
     .centre_y          (centre_y),
@@ -399,6 +401,7 @@ module kdh #(
     .op_tag         (op_tag),
     .bcast_read     (bcast_read),
     .bcast_channel  (bcast_channel),
+    .bcast_select   (bcast_select),
     .feat_data      (feat_data),
     .feat_valid     (feat_valid),
     .feat_tag       (feat_tag),

@@ -17,6 +17,7 @@ module kdh_bcast #(
   // Channel read, one a cycle
   input  logic                                read_valid,
   input  logic [6:0]                          read_channel,
+  input  logic [15:0]                         read_select,
   input  logic [2:0]                          read_tag,
   input  logic                                position_start,
 
@@ -33,7 +34,8 @@ module kdh_bcast #(
   // File
   // ===========================================================================
 
-  logic [8*LANES-1:0] file [PARTS];
+  // Channel c is byte c of the file
+  logic [1023:0] file;
 
   for (genvar q = 0; q < PARTS; q++) begin : g_part
     logic               clk_part;
@@ -51,14 +53,19 @@ module kdh_bcast #(
       entries <= write_data;
     end
 
-    assign file[q] = entries;
+    assign file[8*LANES*q +: 8*LANES] = entries;
   end
 
   // ===========================================================================
-  // Read register and broadcast stages
+  // Read registers and broadcast stages
   // ===========================================================================
 
-  logic [7:0] read_data;
+  // The 128:1 read is split over the read register and stage 1. A group of
+  // 16 channels is one slice's lanes in one part, so each group register
+  // can stand beside the entries it selects from.
+  logic [7:0] group_data [8];
+  logic [2:0] group_select;
+  logic       clk_group;
   logic [7:0] spread1;
   logic [7:0] spread2 [2];
   logic [7:0] spread3 [SLICES];
@@ -80,12 +87,35 @@ module kdh_bcast #(
     tag_pipe[3] <= tag_pipe[2];
   end
 
-  always_ff @(posedge clk) begin
-    if (read_valid) begin
-      read_data <= file[read_channel[6 -: PART_BITS]][8*read_channel[6-PART_BITS:0] +: 8];
+  kdh_clock_gate u_gate_group (
+    .clk         (clk),
+    .enable      (read_valid),
+    .reset       (core_rst),
+    .test_enable (scan_en),
+    .gated_clk   (clk_group)
+  );
+
+  // The sequencer gives the channel within a group one-hot, which keeps a
+  // decoder and its fan-out out of this stage.
+  logic [7:0] group_next [8];
+
+  always_comb begin
+    for (int g = 0; g < 8; g++) begin
+      group_next[g] = '0;
+      for (int c = 0; c < 16; c++) begin
+        group_next[g] |= file[128*g + 8*c +: 8] & {8{read_select[c]}};
+      end
     end
+  end
+
+  always_ff @(posedge clk_group) begin
+    group_data   <= group_next;
+    group_select <= read_channel[6:4];
+  end
+
+  always_ff @(posedge clk) begin
     if (read_valid_pipe[0]) begin
-      spread1 <= read_data;
+      spread1 <= group_data[group_select];
     end
     if (read_valid_pipe[1]) begin
       spread2[0] <= spread1;
@@ -120,6 +150,11 @@ module kdh_bcast #(
       written[write_part] <= 1'b1;
     end
   end
+
+  select_matches: assert property (
+    @(posedge clk) disable iff (core_rst !== 1'b0)
+    read_valid |-> read_select == 16'(1) << read_channel[3:0]
+  ) else $error("one-hot select does not match channel %0d", $sampled(read_channel));
 
   read_after_write: assert property (
     @(posedge clk) disable iff (core_rst !== 1'b0)

@@ -44,7 +44,7 @@ module kdh_comp (
   logic [7:0]  low_magnitude;
   logic        magnitude_valid;
   logic [7:0]  scale;
-  logic [14:0] reciprocal;
+  logic [14:0] reciprocal [4];
   logic [8:0]  slot_x;
   logic        slot_parity;
 
@@ -53,7 +53,7 @@ module kdh_comp (
   endfunction
 
   // Magnitudes, scale and reciprocal take a cycle each. The first beat of
-  // components follows the extremes by five cycles.
+  // components reaches the products five cycles after the extremes.
   always_ff @(posedge clk) begin
     if (norm_scale_valid) begin
       high_magnitude <= magnitude(norm_high);
@@ -65,7 +65,9 @@ module kdh_comp (
     if (magnitude_valid)
       scale <= (high_magnitude > low_magnitude) ? high_magnitude : low_magnitude;
 
-    reciprocal <= rcp_lookup(scale);
+    // One copy of the reciprocal for each lane of the codes
+    for (int lane = 0; lane < 4; lane++)
+      reciprocal[lane] <= rcp_lookup(scale);
   end
 
   always_ff @(posedge clk) begin
@@ -81,26 +83,62 @@ module kdh_comp (
   // Codes
   // ===========================================================================
 
-  logic signed [16:0] code_low  [4];
-  logic signed [15:0] code_high [4];
-  logic [31:0]        upper_half;
-  logic               upper_due;
-  logic               upper_last;
-  logic [31:0]        half;
-  logic               code_valid;
-  logic               code_last;
-  logic [127:0]       word;
-  logic [2:0]         chunk;
-  logic [1:0]         word_index;
-  logic               word_ready;
-  logic               last_word;
-  logic               last_write;
+  logic [1:0][31:0] code_pair [4];
+  logic [23:0]      code_sum [4];
+  logic [23:0]      code_carry [4];
+  logic [31:0]      upper_half;
+  logic             upper_due;
+  logic             upper_last;
+  logic [31:0]      half;
+  logic             half_valid;
+  logic             half_last;
+  logic             code_valid;
+  logic             code_last;
+  logic [127:0]     word;
+  logic [2:0]       chunk;
+  logic [1:0]       word_index;
+  logic             word_ready;
+  logic             last_word;
+  logic             last_write;
 
-  function automatic logic [3:0] code(input logic signed [16:0] low, input logic signed [15:0] high);
+  // Three rows to a sum row and a carry row
+  function automatic logic [1:0][31:0] add_three(input logic [31:0] a, input logic [31:0] b, input logic [31:0] c);
+    add_three[0] = a ^ b ^ c;
+    add_three[1] = ((a & b) | (a & c) | (b & c)) << 1;
+  endfunction
+
+  // Eight rows to two in four levels. carry_in is added at bit 0, which is
+  // free in the first carry row.
+  function automatic logic [1:0][31:0] add_eight(input logic [7:0][31:0] rows, input logic carry_in);
+    logic [1:0][31:0] first_a;
+    logic [1:0][31:0] first_b;
+    logic [1:0][31:0] second_a;
+    logic [1:0][31:0] second_b;
+    logic [1:0][31:0] third;
+
+    first_a       = add_three(rows[0], rows[1], rows[2]);
+    first_b       = add_three(rows[3], rows[4], rows[5]);
+    first_a[1][0] = carry_in;
+    second_a      = add_three(first_a[0], first_a[1], first_b[0]);
+    second_b      = add_three(first_b[1], rows[6], rows[7]);
+    third         = add_three(second_a[0], second_a[1], second_b[0]);
+    add_eight     = add_three(third[0], third[1], second_b[1]);
+  endfunction
+
+  // Rows of value * operand for a signed value, modulo 2^32. The sign row
+  // is inverted here, and add_eight must add value[7] to complete its
+  // negation.
+  function automatic logic [7:0][31:0] signed_rows(input logic [7:0] value, input logic [31:0] operand);
+    for (int index = 0; index < 7; index++)
+      signed_rows[index] = value[index] ? operand << index : 32'd0;
+    signed_rows[7] = value[7] ? ~(operand << 7) : 32'd0;
+  endfunction
+
+  function automatic logic [3:0] code(input logic [23:0] sum, input logic [23:0] carry);
     logic signed [23:0] rounded;
     logic signed [11:0] value;
 
-    rounded = 24'(high) * 24'sd256 + 24'(low) + 24'sd2048;
+    rounded = sum + carry + 24'd2048;
     value   = 12'(rounded >>> 12);
     if (value > 12'sd7)
       code = 4'h7;
@@ -111,19 +149,25 @@ module kdh_comp (
   endfunction
 
   // A beat of eight components is coded in two cycles, lower half first.
-  // Beats come at most every second cycle.
-  assign half = upper_due ? upper_half : norm_data[31:0];
-
+  // Beats come at most every second cycle. The half is registered so that
+  // no select lies ahead of the products.
   always_ff @(posedge clk) begin
     if (norm_valid)
       upper_half <= norm_data[63:32];
+    half <= upper_due ? upper_half : norm_data[31:0];
   end
 
-  // Partial products of n and the 15-bit reciprocal
+  // n * R in carry-save form modulo 2^24, which holds every product. The
+  // rounding add and the clamp follow in the next stage.
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++)
+      code_pair[lane] = add_eight(signed_rows(half[8*lane +: 8], 32'(reciprocal[lane])), half[8*lane + 7]);
+  end
+
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < 4; lane++) begin
-      code_low[lane]  <= $signed(half[8*lane +: 8]) * $signed({1'b0, reciprocal[7:0]});
-      code_high[lane] <= $signed(half[8*lane +: 8]) * $signed({1'b0, reciprocal[14:8]});
+      code_sum[lane]   <= code_pair[lane][0][23:0];
+      code_carry[lane] <= code_pair[lane][1][23:0];
     end
   end
 
@@ -140,7 +184,7 @@ module kdh_comp (
 
   always_ff @(posedge word_clk) begin
     for (int lane = 0; lane < 4; lane++)
-      word[112 + 4*lane +: 4] <= code(code_low[lane], code_high[lane]);
+      word[112 + 4*lane +: 4] <= code(code_sum[lane], code_carry[lane]);
     word[111:0] <= word[127:16];
   end
 
@@ -148,6 +192,8 @@ module kdh_comp (
     if (core_rst) begin
       upper_due  <= 1'b0;
       upper_last <= 1'b0;
+      half_valid <= 1'b0;
+      half_last  <= 1'b0;
       code_valid <= 1'b0;
       code_last  <= 1'b0;
       chunk      <= '0;
@@ -157,8 +203,10 @@ module kdh_comp (
     end else begin
       upper_due  <= norm_valid;
       upper_last <= norm_valid && norm_last;
-      code_valid <= norm_valid || upper_due;
-      code_last  <= upper_due && upper_last;
+      half_valid <= norm_valid || upper_due;
+      half_last  <= upper_due && upper_last;
+      code_valid <= half_valid;
+      code_last  <= half_last;
       word_ready <= code_valid && chunk == 3'd7;
       last_word  <= code_valid && code_last;
 
@@ -283,5 +331,47 @@ module kdh_comp (
     else
       desc_rdata_valid <= read_stage2;
   end
+
+  // ===========================================================================
+  // Assertions
+  // ===========================================================================
+
+`ifndef SYNTHESIS
+  // Registers start random in simulation, so the checks wait for the first
+  // core reset.
+  logic reset_seen;
+  logic coding;
+
+  initial
+    reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (core_rst)
+      reset_seen <= 1'b1;
+
+    if (core_rst)
+      coding <= 1'b0;
+    else if (norm_scale_valid)
+      coding <= 1'b1;
+    else if (desc_done)
+      coding <= 1'b0;
+  end
+
+  // The slot, the beat counts and the scale serve one centre at a time
+  one_centre: assert property (
+    @(posedge clk) disable iff (!reset_seen || core_rst)
+    norm_scale_valid |-> !coding
+  ) else $error("new centre before the last descriptor was written");
+
+  beat_in_centre: assert property (
+    @(posedge clk) disable iff (!reset_seen || core_rst)
+    norm_valid |-> coding && !norm_scale_valid
+  ) else $error("component beat outside a centre");
+
+  beat_spacing: assert property (
+    @(posedge clk) disable iff (!reset_seen || core_rst)
+    norm_valid |-> !upper_due
+  ) else $error("component beats in consecutive cycles");
+`endif
 
 endmodule

@@ -54,6 +54,26 @@ module kdh_lane #(
     return ((a & b) | (a & c) | (b & c)) << 1;
   endfunction
 
+  // Digit k of an unsigned multiplier as four one-hot selects (+1, +2, -1,
+  // -2) in bits 4k to 4k+3, and bit 7 as a fifth digit of 0 or 1
+  function automatic logic [16:0] recode(logic [7:0] m);
+    logic [8:0]  bits;
+    logic [16:0] code;
+    logic        one;
+    logic        two;
+    logic        negative;
+
+    bits = {m, 1'b0};
+    for (int k = 0; k < 4; k++) begin
+      one      = bits[2*k+1] ^ bits[2*k];
+      two      = (bits[2*k+2] && !bits[2*k+1] && !bits[2*k]) || (!bits[2*k+2] && bits[2*k+1] && bits[2*k]);
+      negative = bits[2*k+2] && !(bits[2*k+1] && bits[2*k]);
+      code[4*k +: 4] = {two && negative, one && negative, two && !negative, one && !negative};
+    end
+    code[16] = m[7];
+    return code;
+  endfunction
+
   // ===========================================================================
   // Scales and own pointwise outputs
   // ===========================================================================
@@ -65,11 +85,16 @@ module kdh_lane #(
   logic [7:0] mult_ring  [SCALES];
   logic [4:0] shift_ring [SCALES];
 
+  // The requantizer takes entry 0 in radix-4 digits, recoded as the ring
+  // turns, so that its rows start from registers.
+  logic [16:0] scale_code;
+
   always_ff @(posedge clk_mult) begin
     for (int k = 0; k < SCALES - 1; k++) begin
       mult_ring[k] <= mult_ring[k+1];
     end
     mult_ring[SCALES-1] <= mult_load ? weight : mult_ring[0];
+    scale_code          <= recode(mult_ring[1]);
   end
 
   always_ff @(posedge clk_shift) begin
@@ -202,62 +227,66 @@ module kdh_lane #(
   // Requantizer: multiply, add, shift, saturate
   // ===========================================================================
 
-  // Rows of the signed accumulator times the unsigned multiplier. The sign
-  // bit of each row is inverted and the constant 2^30 + 2^22 makes up for
-  // it, so that no row needs sign extension.
-  logic [7:0]  mult;
-  logic [21:0] acc_low;
-  logic        acc_sign;
-  logic [30:0] mult_row [8];
+  // Rows of the signed accumulator times the recoded multiplier. Five rows
+  // in place of eight save one level of 3:2 adders in this stage. The sign
+  // bit of every row is inverted, and row 0 carries the constant 0x15800000
+  // that makes up for them, folded into its bits 23 to 28. The fifth row
+  // also holds the +1 of each negated digit in its low bits.
+  logic [23:0] acc_single;
+  logic [23:0] acc_double;
+  logic [23:0] digit_row [4];
+  logic [30:0] mult_row [5];
 
   always_comb begin
-    mult     = mult_ring[0];
-    acc_low  = acc[21:0];
-    acc_sign = acc[22];
-    for (int j = 0; j < 8; j++) begin
-      mult_row[j] = 31'({~(mult[j] & acc_sign), acc_low & {22{mult[j]}}}) << j;
+    acc_single = {acc[22], acc[22:0]};
+    acc_double = {acc[22:0], 1'b0};
+    for (int k = 0; k < 4; k++) begin
+      digit_row[k] = (acc_single & {24{scale_code[4*k]}})
+                   | (acc_double & {24{scale_code[4*k+1]}})
+                   | (~acc_single & {24{scale_code[4*k+2]}})
+                   | (~acc_double & {24{scale_code[4*k+3]}});
+      mult_row[k]  = 31'({~digit_row[k][23], digit_row[k][22:0]}) << (2 * k);
     end
-    mult_row[0][22] = mult[0] & acc_sign;
-    mult_row[0][23] = ~(mult[0] & acc_sign);
-    mult_row[0][30] = 1'b1;
+    mult_row[0][23] = digit_row[0][23];
+    mult_row[0][24] = digit_row[0][23];
+    mult_row[0][25] = ~digit_row[0][23];
+    mult_row[0][26] = 1'b1;
+    mult_row[0][28] = 1'b1;
+
+    mult_row[4] = {~(scale_code[16] & acc[22]), acc[21:0] & {22{scale_code[16]}}, 8'd0};
+    for (int k = 0; k < 4; k++) begin
+      mult_row[4][2*k] = scale_code[4*k+2] | scale_code[4*k+3];
+    end
   end
 
-  logic [30:0] msum1 [2];
-  logic [30:0] mcarry1 [2];
-  logic [30:0] msum2 [2];
-  logic [30:0] mcarry2 [2];
+  logic [30:0] msum1;
+  logic [30:0] mcarry1;
+  logic [30:0] msum2;
+  logic [30:0] mcarry2;
   logic [30:0] msum3;
   logic [30:0] mcarry3;
-  logic [30:0] msum4;
-  logic [30:0] mcarry4;
 
   always_comb begin
-    for (int g = 0; g < 2; g++) begin
-      msum1[g]   = csa31_sum(mult_row[3*g], mult_row[3*g+1], mult_row[3*g+2]);
-      mcarry1[g] = csa31_carry(mult_row[3*g], mult_row[3*g+1], mult_row[3*g+2]);
-    end
-    msum2[0]   = csa31_sum(msum1[0], mcarry1[0], msum1[1]);
-    mcarry2[0] = csa31_carry(msum1[0], mcarry1[0], msum1[1]);
-    msum2[1]   = csa31_sum(mcarry1[1], mult_row[6], mult_row[7]);
-    mcarry2[1] = csa31_carry(mcarry1[1], mult_row[6], mult_row[7]);
-    msum3      = csa31_sum(msum2[0], mcarry2[0], msum2[1]);
-    mcarry3    = csa31_carry(msum2[0], mcarry2[0], msum2[1]);
-    msum4      = csa31_sum(msum3, mcarry3, mcarry2[1]);
-    mcarry4    = csa31_carry(msum3, mcarry3, mcarry2[1]);
+    msum1   = csa31_sum(mult_row[0], mult_row[1], mult_row[2]);
+    mcarry1 = csa31_carry(mult_row[0], mult_row[1], mult_row[2]);
+    msum2   = csa31_sum(msum1, mcarry1, mult_row[3]);
+    mcarry2 = csa31_carry(msum1, mcarry1, mult_row[3]);
+    msum3   = csa31_sum(msum2, mcarry2, mult_row[4]);
+    mcarry3 = csa31_carry(msum2, mcarry2, mult_row[4]);
   end
 
   logic [30:0] rq_sum;
-  logic [30:5] rq_carry;
+  logic [30:1] rq_carry;
 
   always_ff @(posedge clk_rq_partial) begin
-    rq_sum   <= msum4;
-    rq_carry <= mcarry4[30:5];
+    rq_sum   <= msum3;
+    rq_carry <= mcarry3[30:1];
   end
 
   logic [30:0] rq_product;
 
   always_ff @(posedge clk_rq_product) begin
-    rq_product <= rq_sum + {rq_carry, 5'd0};
+    rq_product <= rq_sum + {rq_carry, 1'b0};
   end
 
   // Shift stage, kept short for guard and sticky bits of a rounding mode

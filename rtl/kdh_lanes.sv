@@ -23,6 +23,7 @@ module kdh_lanes #(
   input  logic [2:0]                          op_tag,
   input  logic                                bcast_read,
   input  logic [6:0]                          bcast_channel,
+  input  logic [15:0]                         bcast_select,
 
   // Operands from the line buffer and the weight banks
   input  logic [8*LANES-1:0]                  feat_data,
@@ -127,6 +128,7 @@ module kdh_lanes #(
     .write_data     (results),
     .read_valid     (bcast_read),
     .read_channel   (bcast_channel),
+    .read_select    (bcast_select),
     .read_tag       (op_tag),
     .position_start (position_start),
     .data           (bcast_data),

@@ -64,6 +64,56 @@ module kdh_linebuf #(
   localparam int BANK_BITS = $clog2(BANKS);
 
   // ===========================================================================
+  // Input register
+  // ===========================================================================
+
+  // The stream ports reach only this stage and the ready and status
+  // registers. A beat taken here holds feat_tready low for the next cycle,
+  // so at most one beat is in flight and feat_tready needs no look-ahead.
+  logic         accept;
+  logic         input_valid;
+  logic [1:0]   input_user;
+  logic [255:0] input_data;
+  logic         clk_input;
+
+  assign accept = feat_tvalid && feat_tready;
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      input_valid <= 1'b0;
+    end else begin
+      input_valid <= accept;
+    end
+  end
+
+  kdh_clock_gate u_gate_input (
+    .clk         (clk),
+    .enable      (accept),
+    .reset       (core_rst),
+    .test_enable (scan_en),
+    .gated_clk   (clk_input)
+  );
+
+  always_ff @(posedge clk_input) begin
+    input_user <= feat_tuser;
+    input_data <= feat_tdata;
+  end
+
+  // Settings are sampled every cycle, so that a frame starting from the
+  // input register takes them as they stood when its first beat was taken.
+  logic [8:0]  sampled_width;
+  logic [7:0]  sampled_height;
+  logic [15:0] sampled_threshold;
+  logic [4:0]  sampled_head_shift;
+
+  always_ff @(posedge clk) begin
+    sampled_width      <= set_width;
+    sampled_height     <= set_height;
+    sampled_threshold  <= set_threshold;
+    sampled_head_shift <= set_head_shift;
+  end
+
+  // ===========================================================================
   // Frame start and position count
   // ===========================================================================
 
@@ -73,11 +123,11 @@ module kdh_linebuf #(
   logic [7:0]  in_y;
   logic        in_parity;
   logic [15:0] frame_count;
+  logic        count_carry;
   logic        size_known;
   logic        x_last;
   logic        y_last;
 
-  logic        accept;
   logic        start;
   logic        store;
   logic        complete;
@@ -85,9 +135,8 @@ module kdh_linebuf #(
   logic        frame_end;
 
   always_comb begin
-    accept    = feat_tvalid && feat_tready;
-    start     = accept && waiting && feat_tuser[0];
-    store     = start || (accept && !waiting);
+    start     = input_valid && waiting && input_user[0];
+    store     = start || (input_valid && !waiting);
     complete  = store && !waiting && beat == 2'd3;
     row_end   = complete && x_last;
     frame_end = row_end && y_last;
@@ -103,6 +152,7 @@ module kdh_linebuf #(
       x_last           <= 1'b0;
       y_last           <= 1'b0;
       frame_count      <= '0;
+      count_carry      <= 1'b0;
       size_known       <= 1'b0;
       frame_width      <= 9'd320;
       frame_height     <= 8'd240;
@@ -122,14 +172,22 @@ module kdh_linebuf #(
         in_y             <= '0;
         x_last           <= 1'b0;
         y_last           <= 1'b0;
-        frame_count      <= frame_count + 16'd1;
+        frame_count[7:0] <= frame_count[7:0] + 8'd1;
         size_known       <= 1'b1;
-        frame_width      <= set_width;
-        frame_height     <= set_height;
-        frame_threshold  <= set_threshold;
-        frame_head_shift <= set_head_shift;
-        frame_camera     <= feat_tuser[1];
+        frame_width      <= sampled_width;
+        frame_height     <= sampled_height;
+        frame_threshold  <= sampled_threshold;
+        frame_head_shift <= sampled_head_shift;
+        frame_camera     <= input_user[1];
         frame_number     <= frame_count;
+      end
+
+      // The upper byte of the frame counter follows a cycle after the lower
+      // one wraps, which halves the carry chain. Frame starts are at least
+      // 128 cycles apart, so the count has settled before the next one.
+      count_carry <= start && frame_count[7:0] == 8'hFF;
+      if (count_carry) begin
+        frame_count[15:8] <= frame_count[15:8] + 8'd1;
       end
 
       // Last column and row flags are kept ahead of the beats
@@ -211,6 +269,7 @@ module kdh_linebuf #(
   logic       room_next;
   logic       size_match;
   logic       start_allowed;
+  logic       start_accepted;
 
   always_comb begin
     beat_next     = store ? beat + 2'd1 : beat;
@@ -220,15 +279,19 @@ module kdh_linebuf #(
     start_allowed = !set_pause && !wr_busy && (size_match || (front_idle && back_idle));
   end
 
+  // A frame start waiting in the input register counts as neither idle nor
+  // waiting, so a weight write cannot be decided behind it.
+  assign start_accepted = accept && feat_tuser[0];
+
   always_ff @(posedge clk) begin
     if (core_rst) begin
       feat_tready   <= 1'b0;
       front_idle    <= 1'b0;
       front_waiting <= 1'b1;
     end else begin
-      feat_tready   <= room_next && (!waiting_next || start_allowed);
-      front_idle    <= waiting_next && count_next == 2'd0 && seq_idle;
-      front_waiting <= waiting_next;
+      feat_tready   <= !accept && room_next && (!waiting_next || start_allowed);
+      front_idle    <= !start_accepted && waiting_next && count_next == 2'd0 && seq_idle;
+      front_waiting <= !start_accepted && waiting_next;
     end
   end
 
@@ -252,7 +315,7 @@ module kdh_linebuf #(
       );
 
       always_ff @(posedge clk_beat) begin
-        beat_data <= feat_tdata;
+        beat_data <= input_data;
       end
 
       assign window[w][256*b +: 256] = beat_data;
@@ -448,6 +511,16 @@ module kdh_linebuf #(
   // ===========================================================================
   // Assertions
   // ===========================================================================
+
+  single_beat: assert property (
+    @(posedge clk) disable iff (core_rst !== 1'b0)
+    accept |-> !input_valid
+  ) else $error("two beats in flight at the input");
+
+  count_settled: assert property (
+    @(posedge clk) disable iff (core_rst !== 1'b0)
+    start |-> !count_carry
+  ) else $error("frame start before the frame counter settled");
 
   port_free: assert property (
     @(posedge clk) disable iff (core_rst !== 1'b0)

@@ -30,26 +30,63 @@ module kdh_norm #(
   localparam int PART_BITS = $clog2(PARTS);
 
   // ===========================================================================
+  // Carry-save arithmetic
+  // ===========================================================================
+
+  // Three rows to a sum row and a carry row
+  function automatic logic [1:0][31:0] add_three(input logic [31:0] a, input logic [31:0] b, input logic [31:0] c);
+    add_three[0] = a ^ b ^ c;
+    add_three[1] = ((a & b) | (a & c) | (b & c)) << 1;
+  endfunction
+
+  // Eight rows to two in four levels. carry_in is added at bit 0, which is
+  // free in the first carry row.
+  function automatic logic [1:0][31:0] add_eight(input logic [7:0][31:0] rows, input logic carry_in);
+    logic [1:0][31:0] first_a;
+    logic [1:0][31:0] first_b;
+    logic [1:0][31:0] second_a;
+    logic [1:0][31:0] second_b;
+    logic [1:0][31:0] third;
+
+    first_a       = add_three(rows[0], rows[1], rows[2]);
+    first_b       = add_three(rows[3], rows[4], rows[5]);
+    first_a[1][0] = carry_in;
+    second_a      = add_three(first_a[0], first_a[1], first_b[0]);
+    second_b      = add_three(first_b[1], rows[6], rows[7]);
+    third         = add_three(second_a[0], second_a[1], second_b[0]);
+    add_eight     = add_three(third[0], third[1], second_b[1]);
+  endfunction
+
+  // Rows of value * operand for a signed value, modulo 2^32. The sign row
+  // is inverted here, and add_eight must add value[7] to complete its
+  // negation.
+  function automatic logic [7:0][31:0] signed_rows(input logic [7:0] value, input logic [31:0] operand);
+    for (int index = 0; index < 7; index++)
+      signed_rows[index] = value[index] ? operand << index : 32'd0;
+    signed_rows[7] = value[7] ? ~(operand << 7) : 32'd0;
+  endfunction
+
+  // ===========================================================================
   // Schedule
   // ===========================================================================
 
   // Steps count from the cycle after the last part is stored. The sum of
   // squares reads four components a step, the root takes a fixed number of
   // steps, and the scaling reads the extremes and then the components again.
-  // The store is read for 84 cycles, inside the 128-cycle pass that
+  // The store is read for 87 cycles, inside the 128-cycle pass that
   // separates the last part of one centre from the first part of the next.
   localparam logic [6:0] SUM_LAST     = 7'd31;
   localparam logic [6:0] STEP_K       = 7'd35;
   localparam logic [6:0] STEP_SHIFT   = 7'd36;
   localparam logic [6:0] STEP_SEED    = 7'd37;
   localparam logic [6:0] STEP_T       = 7'd38;
-  localparam logic [6:0] STEP_V       = 7'd41;
-  localparam logic [6:0] STEP_W       = 7'd44;
-  localparam logic [6:0] STEP_Y       = 7'd45;
-  localparam logic [6:0] STEP_Y1      = 7'd48;
-  localparam logic [6:0] STEP_EXTREME = 7'd49;
-  localparam logic [6:0] SCALE_FIRST  = 7'd52;
-  localparam logic [6:0] SCALE_LAST   = 7'd83;
+  localparam logic [6:0] STEP_V       = 7'd42;
+  localparam logic [6:0] STEP_W       = 7'd46;
+  localparam logic [6:0] STEP_Y       = 7'd47;
+  localparam logic [6:0] STEP_Y1      = 7'd51;
+  localparam logic [6:0] STEP_EXTREME = 7'd52;
+  localparam logic [6:0] SCALE_FIRST  = 7'd55;
+  localparam logic [6:0] SCALE_LAST   = 7'd86;
 
   logic       busy;
   logic [6:0] step;
@@ -99,7 +136,8 @@ module kdh_norm #(
   logic        scale_issue;
   logic        extreme_issue;
   logic [4:0]  group;
-  logic [31:0] pick;
+  logic [31:0] sum_pick;
+  logic [31:0] scale_pick;
   logic [7:0]  high_value;
   logic [7:0]  low_value;
 
@@ -122,12 +160,14 @@ module kdh_norm #(
 
   // n rises with p, so the compressor's scale max |n| follows from the
   // largest and smallest p alone. These two are scaled first and sent ahead
-  // of the components, so the compressor needs no store of its own.
+  // of the components, so the compressor needs no store of its own. The
+  // group is held twice to halve the load on each copy.
   always_ff @(posedge clk) begin
+    sum_pick <= components[32*group +: 32];
     if (extreme_issue)
-      pick <= {16'd0, low_value, high_value};
+      scale_pick <= {16'd0, low_value, high_value};
     else
-      pick <= components[32*group +: 32];
+      scale_pick <= components[32*group +: 32];
   end
 
   always_ff @(posedge clk) begin
@@ -146,15 +186,23 @@ module kdh_norm #(
   // Sum of squares and extremes
   // ===========================================================================
 
-  logic signed [7:0]  value [4];
-  logic [14:0]        square [4];
-  logic signed [7:0]  group_high;
-  logic signed [7:0]  group_low;
+  logic signed [7:0]  sum_value [4];
+  logic [7:0][31:0]   square_rows [4];
+  logic [1:0][31:0]   square_pair [4];
+  logic [7:0][31:0]   group_rows;
+  logic [1:0][31:0]   group_pair;
+  logic [14:0]        square_sum [4];
+  logic [14:0]        square_carry [4];
+  logic signed [7:0]  pair_high [2];
+  logic signed [7:0]  pair_low [2];
   logic               square_valid;
   logic               square_first;
   logic [16:0]        group_sum;
-  logic               group_sum_valid;
-  logic               group_sum_first;
+  logic [16:0]        group_carry;
+  logic signed [7:0]  group_high;
+  logic signed [7:0]  group_low;
+  logic               group_valid;
+  logic               group_first;
   logic [21:0]        total;
 
   function automatic logic signed [7:0] larger(input logic signed [7:0] a, input logic signed [7:0] b);
@@ -165,64 +213,100 @@ module kdh_norm #(
     smaller = (a < b) ? a : b;
   endfunction
 
+  // p^2 = (m + s)^2 = m^2 + 2sm + s, with s the sign of p and m the low
+  // seven bits of p inverted when s is set. No row is negative, so the two
+  // rows of a square add up to it without carrying out of 15 bits.
+  function automatic logic [7:0][31:0] square_terms(input logic [7:0] value);
+    logic [6:0] magnitude;
+
+    magnitude = value[6:0] ^ {7{value[7]}};
+    for (int index = 0; index < 7; index++)
+      square_terms[index] = magnitude[index] ? 32'(magnitude) << index : 32'd0;
+    square_terms[7] = value[7] ? 32'(magnitude) << 1 : 32'd0;
+  endfunction
+
   always_comb begin
     for (int lane = 0; lane < 4; lane++)
-      value[lane] = pick[8*lane +: 8];
+      sum_value[lane] = sum_pick[8*lane +: 8];
   end
 
-  // Squares and group extremes
-  always_ff @(posedge clk) begin
-    for (int lane = 0; lane < 4; lane++)
-      square[lane] <= 15'(16'(value[lane]) * 16'(value[lane]));
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      square_rows[lane] = square_terms(sum_value[lane]);
+      square_pair[lane] = add_eight(square_rows[lane], sum_value[lane][7]);
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      group_rows[2*lane]     = 32'(square_sum[lane]);
+      group_rows[2*lane + 1] = 32'(square_carry[lane]);
+    end
+    group_pair = add_eight(group_rows, 1'b0);
+  end
 
-    group_high <= larger(larger(value[0], value[1]), larger(value[2], value[3]));
-    group_low  <= smaller(smaller(value[0], value[1]), smaller(value[2], value[3]));
+  // Squares and pair extremes
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < 4; lane++) begin
+      square_sum[lane]   <= square_pair[lane][0][14:0];
+      square_carry[lane] <= square_pair[lane][1][14:0];
+    end
+
+    for (int pair = 0; pair < 2; pair++) begin
+      pair_high[pair] <= larger(sum_value[2*pair], sum_value[2*pair + 1]);
+      pair_low[pair]  <= smaller(sum_value[2*pair], sum_value[2*pair + 1]);
+    end
+  end
+
+  // Group sum and group extremes
+  always_ff @(posedge clk) begin
+    group_sum   <= group_pair[0][16:0];
+    group_carry <= group_pair[1][16:0];
+    group_high  <= larger(pair_high[0], pair_high[1]);
+    group_low   <= smaller(pair_low[0], pair_low[1]);
   end
 
   always_ff @(posedge clk) begin
     if (core_rst) begin
-      square_valid    <= 1'b0;
-      square_first    <= 1'b0;
-      group_sum_valid <= 1'b0;
-      group_sum_first <= 1'b0;
+      square_valid <= 1'b0;
+      square_first <= 1'b0;
+      group_valid  <= 1'b0;
+      group_first  <= 1'b0;
     end else begin
-      square_valid    <= pick_flags.sum;
-      square_first    <= pick_flags.first;
-      group_sum_valid <= square_valid;
-      group_sum_first <= square_first;
-    end
-  end
-
-  // Group sum and running extremes
-  always_ff @(posedge clk) begin
-    group_sum <= (17'(square[0]) + 17'(square[1])) + (17'(square[2]) + 17'(square[3]));
-
-    if (square_valid) begin
-      high_value <= square_first ? group_high : larger(group_high, high_value);
-      low_value  <= square_first ? group_low  : smaller(group_low, low_value);
+      square_valid <= pick_flags.sum;
+      square_first <= pick_flags.first;
+      group_valid  <= square_valid;
+      group_first  <= square_first;
     end
   end
 
   // Accumulate
   always_ff @(posedge clk) begin
-    if (group_sum_valid)
-      total <= (group_sum_first ? 22'd0 : total) + 22'(group_sum);
+    if (group_valid) begin
+      total      <= (group_first ? 22'd0 : total) + 22'(group_sum) + 22'(group_carry);
+      high_value <= group_first ? group_high : larger(group_high, high_value);
+      low_value  <= group_first ? group_low  : smaller(group_low, low_value);
+    end
   end
 
   // ===========================================================================
   // Reciprocal square root
   // ===========================================================================
 
-  logic [3:0]   k;
-  logic [15:0]  y0;
-  logic [15:0]  u;
-  logic [15:0]  w;
-  logic [15:0]  y1;
-  logic [15:0]  operand_a;
-  logic [15:0]  operand_b;
-  logic [15:0]  partial [4];
-  logic [31:0]  product_sum;
-  logic [31:14] product;
+  logic [3:0]        k;
+  logic [15:0]       y0;
+  logic [15:0]       u;
+  logic [15:0]       w;
+  logic [15:0]       y1 [4];
+  logic [15:0]       operand_a;
+  logic [15:0]       operand_b;
+  logic [7:0][31:0]  low_rows;
+  logic [7:0][31:0]  high_rows;
+  logic [1:0][31:0]  low_pair;
+  logic [1:0][31:0]  high_pair;
+  logic [23:0]       product_rows [4];
+  logic [1:0][31:0]  merge_first;
+  logic [1:0][31:0]  merge_second;
+  logic [31:0]       product_sum;
+  logic [31:0]       product_carry;
+  logic [31:14]      product;
 
   // Largest k with total * 4^k below 2^22
   function automatic logic [3:0] shift_count(input logic [21:0] operand);
@@ -246,11 +330,14 @@ module kdh_norm #(
     if (busy && step == STEP_W)
       w <= (product[31:16] < 16'd49152) ? 16'd49152 - product[31:16] : 16'd0;
 
+    // One copy of y1 for each lane of the scaling
     if (busy && step == STEP_Y1)
-      y1 <= product[30:15];
+      for (int lane = 0; lane < 4; lane++)
+        y1[lane] <= product[30:15];
   end
 
-  // Shared 16x16 multiplier, operands, four 8x8 partial products, sum
+  // Shared 16x16 multiplier in three stages: each operand byte gives eight
+  // rows reduced to two, the four rows are merged to two, then added.
   always_ff @(posedge clk) begin
     if (busy && step == STEP_T) begin
       operand_a <= y0;
@@ -262,42 +349,66 @@ module kdh_norm #(
       operand_a <= y0;
       operand_b <= w;
     end
-
-    partial[0] <= operand_a[7:0]  * operand_b[7:0];
-    partial[1] <= operand_a[7:0]  * operand_b[15:8];
-    partial[2] <= operand_a[15:8] * operand_b[7:0];
-    partial[3] <= operand_a[15:8] * operand_b[15:8];
-
-    product <= product_sum[31:14];
   end
 
-  assign product_sum = 32'(partial[0]) + {8'd0, partial[1], 8'd0} + {8'd0, partial[2], 8'd0} + {partial[3], 16'd0};
+  always_comb begin
+    for (int index = 0; index < 8; index++) begin
+      low_rows[index]  = operand_a[index]     ? 32'(operand_b) << index       : 32'd0;
+      high_rows[index] = operand_a[index + 8] ? 32'(operand_b) << (index + 8) : 32'd0;
+    end
+    low_pair  = add_eight(low_rows, 1'b0);
+    high_pair = add_eight(high_rows, 1'b0);
+
+    merge_first  = add_three({8'd0, product_rows[0]}, {8'd0, product_rows[1]}, {product_rows[2], 8'd0});
+    merge_second = add_three(merge_first[0], merge_first[1], {product_rows[3], 8'd0});
+  end
+
+  // The low rows are below 2^24 and the high rows have no bits below 2^8
+  always_ff @(posedge clk) begin
+    product_rows[0] <= low_pair[0][23:0];
+    product_rows[1] <= low_pair[1][23:0];
+    product_rows[2] <= high_pair[0][31:8];
+    product_rows[3] <= high_pair[1][31:8];
+    product_sum     <= merge_second[0];
+    product_carry   <= merge_second[1];
+    product         <= 18'((product_sum + product_carry) >> 14);
+  end
 
   // ===========================================================================
   // Component scaling
   // ===========================================================================
 
-  logic signed [16:0] scale_low  [4];
-  logic signed [16:0] scale_high [4];
-  logic signed [24:0] scale_sum  [4];
+  logic signed [7:0]  scale_value [4];
+  logic [1:0][31:0]   scale_pair [4];
+  logic [23:0]        scale_sum [4];
+  logic [23:0]        scale_carry [4];
+  logic signed [23:0] scaled [4];
   logic [4:0]         scale_shift;
   group_flags_t       scale_flags1;
   group_flags_t       scale_flags2;
 
-  function automatic logic [7:0] sat8(input logic signed [24:0] operand);
-    if (operand > 25'sd127)
+  function automatic logic [7:0] sat8(input logic signed [23:0] operand);
+    if (operand > 24'sd127)
       sat8 = 8'h7F;
-    else if (operand < -25'sd128)
+    else if (operand < -24'sd128)
       sat8 = 8'h80;
     else
       sat8 = operand[7:0];
   endfunction
 
+  // p * y1 in carry-save form modulo 2^24, which holds every product
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      scale_value[lane] = scale_pick[8*lane +: 8];
+      scale_pair[lane]  = add_eight(signed_rows(scale_value[lane], {16'd0, y1[lane]}), scale_value[lane][7]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < 4; lane++) begin
-      scale_low[lane]  <= value[lane] * $signed({1'b0, y1[7:0]});
-      scale_high[lane] <= value[lane] * $signed({1'b0, y1[15:8]});
-      scale_sum[lane]  <= 25'(scale_high[lane]) * 25'sd256 + 25'(scale_low[lane]);
+      scale_sum[lane]   <= scale_pair[lane][0][23:0];
+      scale_carry[lane] <= scale_pair[lane][1][23:0];
+      scaled[lane]      <= scale_sum[lane] + scale_carry[lane];
     end
 
     scale_shift <= 5'd18 - 5'(k);
@@ -318,9 +429,9 @@ module kdh_norm #(
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < 4; lane++) begin
       if (scale_flags2.extremes || (scale_flags2.scale && !scale_flags2.upper))
-        norm_data[8*lane +: 8] <= sat8(scale_sum[lane] >>> scale_shift);
+        norm_data[8*lane +: 8] <= sat8(scaled[lane] >>> scale_shift);
       if (scale_flags2.scale && scale_flags2.upper)
-        norm_data[32 + 8*lane +: 8] <= sat8(scale_sum[lane] >>> scale_shift);
+        norm_data[32 + 8*lane +: 8] <= sat8(scaled[lane] >>> scale_shift);
     end
   end
 
@@ -338,5 +449,43 @@ module kdh_norm #(
 
   assign norm_high = norm_data[7:0];
   assign norm_low  = norm_data[15:8];
+
+  // ===========================================================================
+  // Assertions
+  // ===========================================================================
+
+`ifndef SYNTHESIS
+  localparam int PART_GROUPS = 32 / PARTS;
+
+  // Registers start random in simulation, so the checks wait for the first
+  // core reset.
+  logic                 reset_seen;
+  logic [PART_BITS-1:0] expected_part;
+
+  initial
+    reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (core_rst)
+      reset_seen <= 1'b1;
+
+    if (core_rst)
+      expected_part <= '0;
+    else if (pw_valid)
+      expected_part <= (pw_part == PART_BITS'(PARTS - 1)) ? '0 : pw_part + 1'b1;
+  end
+
+  part_order: assert property (
+    @(posedge clk) disable iff (!reset_seen || core_rst)
+    pw_valid |-> pw_part == expected_part
+  ) else $error("part %0d arrived out of order", pw_part);
+
+  // A part may overwrite its share of the store only once the scaling has
+  // read that share for the previous centre.
+  part_spacing: assert property (
+    @(posedge clk) disable iff (!reset_seen || core_rst)
+    pw_valid && busy |-> step >= SCALE_FIRST + 7'(PART_GROUPS) * (7'(pw_part) + 7'd1) - 7'd1
+  ) else $error("part %0d arrived at step %0d, before the store was read", pw_part, step);
+`endif
 
 endmodule

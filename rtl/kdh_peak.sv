@@ -81,6 +81,7 @@ module kdh_peak (
   typedef enum logic [2:0] {
     IDLE,
     READ,
+    COMPARE,
     DECIDE,
     PUSH_MIDDLE,
     PUSH_BOTTOM,
@@ -107,14 +108,27 @@ module kdh_peak (
   logic                next_parity;
   logic [8:0]          last_width;
   logic                started;
-  centre_t             last_started;
+  logic [8:0]          latest_x;
+  logic [7:0]          latest_y;
+  logic [8:0]          latest_width;
+  logic [7:0]          latest_height;
+  logic                final_column;
 
   // The sequencer starts centres in raster order, rows counted across
   // frames, so the next centre's slot is known before it starts. The row
   // parity selects the slot in both buffers. The prediction and the
-  // reservation below are updated in the cycle after a start, from the
-  // stored settings, to keep the sequencer's wires out of these paths.
-  assign last_started = centre[start_pointer - 1'b1];
+  // reservation below are updated after a start from a copy of its
+  // position, to keep the sequencer's wires out of these paths.
+  always_ff @(posedge clk) begin
+    if (centre_start) begin
+      latest_x      <= centre_x;
+      latest_y      <= centre_y;
+      latest_width  <= centre_width;
+      latest_height <= centre_height;
+    end
+  end
+
+  assign final_column = latest_x == latest_width - 1'b1;
 
   always_ff @(posedge clk) begin
     if (core_rst) begin
@@ -125,9 +139,9 @@ module kdh_peak (
     end else begin
       started <= centre_start;
       if (started) begin
-        next_x      <= (last_started.x == last_started.width - 1'b1) ? 9'd0 : last_started.x + 1'b1;
-        next_parity <= next_parity ^ (last_started.x == last_started.width - 1'b1);
-        last_width  <= last_started.width;
+        next_x      <= final_column ? 9'd0 : latest_x + 1'b1;
+        next_parity <= next_parity ^ final_column;
+        last_width  <= latest_width;
       end
     end
   end
@@ -296,6 +310,8 @@ module kdh_peak (
   logic [7:0]  current_scale;
   logic        row_end;
   logic        last_row;
+  logic        at_row_end;
+  logic        at_frame_end;
   logic        two_rows_above;
   logic        row_above;
 
@@ -311,6 +327,14 @@ module kdh_peak (
       current       <= centre[take_pointer];
       current_score <= score[take_pointer];
       current_scale <= scale[take_pointer];
+    end
+  end
+
+  // Ends of row and frame, registered for the step after PUSH_BOTTOM
+  always_ff @(posedge clk) begin
+    if (state == DECIDE) begin
+      at_row_end   <= row_end;
+      at_frame_end <= row_end && last_row;
     end
   end
 
@@ -332,8 +356,11 @@ module kdh_peak (
         READ: begin
           step <= step + 1'b1;
           if (step == 3'd4)
-            state <= DECIDE;
+            state <= COMPARE;
         end
+
+        COMPARE:
+          state <= DECIDE;
 
         DECIDE:
           state <= PUSH_MIDDLE;
@@ -342,10 +369,10 @@ module kdh_peak (
           state <= PUSH_BOTTOM;
 
         PUSH_BOTTOM: begin
-          if (row_end && !edge_pass) begin
+          if (at_row_end && !edge_pass) begin
             state     <= EDGE;
             edge_pass <= 1'b1;
-          end else if (row_end && last_row) begin
+          end else if (at_frame_end) begin
             state <= END_FRAME;
           end else begin
             state <= IDLE;
@@ -353,7 +380,7 @@ module kdh_peak (
         end
 
         EDGE:
-          state <= DECIDE;
+          state <= COMPARE;
 
         default:
           state <= IDLE;
@@ -489,39 +516,79 @@ module kdh_peak (
   // Decisions
   // ===========================================================================
 
-  logic        middle_peak;
-  logic        bottom_peak;
-  logic        middle_keypoint;
-  logic        bottom_keypoint;
+  // The comparisons are split at the byte boundary, registered in COMPARE
+  // and combined in DECIDE. A step decides (x-1, y-1), and also (x-1, y) on
+  // the last row. The edge pass repeats both for column W-1.
+  logic [2:0]  middle_compare [8];
+  logic [2:0]  bottom_compare [5];
+  logic [2:0]  middle_threshold;
+  logic [2:0]  bottom_threshold;
+  logic        middle_beaten;
+  logic        bottom_beaten;
   logic        middle_due;
   logic        bottom_due;
+  logic        middle_push;
+  logic        bottom_push;
+  logic        middle_release;
+  logic        bottom_release;
   logic [8:0]  decision_x;
 
-  always_comb begin
-    middle_peak = window_score[1][1] > current.threshold;
-    bottom_peak = window_score[2][1] > current.threshold;
-    for (int row = 0; row < 3; row++) begin
-      for (int column = 0; column < 3; column++) begin
-        if (window_full[row][column] && window_score[row][column] > window_score[1][1])
-          middle_peak = 1'b0;
-        if (row > 0 && window_full[row][column] && window_score[row][column] > window_score[2][1])
-          bottom_peak = 1'b0;
+  // Upper byte greater, upper byte equal, lower byte greater
+  function automatic logic [2:0] split_compare(input logic [15:0] a, input logic [15:0] b);
+    split_compare = {a[15:8] > b[15:8], a[15:8] == b[15:8], a[7:0] > b[7:0]};
+  endfunction
+
+  function automatic logic greater(input logic [2:0] split);
+    greater = split[2] || (split[1] && split[0]);
+  endfunction
+
+  assign middle_due = row_above && (edge_pass || current.x != 9'd0);
+  assign bottom_due = last_row && (edge_pass || current.x != 9'd0);
+
+  // An empty position compares as not greater. Window position p is row
+  // p / 3 and column p % 3, and the centres are at 4 and 7.
+  always_ff @(posedge clk) begin
+    if (state == COMPARE) begin
+      middle_threshold <= split_compare(window_score[1][1], current.threshold);
+      bottom_threshold <= split_compare(window_score[2][1], current.threshold);
+
+      for (int index = 0; index < 8; index++) begin
+        int position;
+
+        position = index + int'(index >= 4);
+        middle_compare[index] <= split_compare(window_score[position / 3][position % 3], window_score[1][1])
+                               & {3{window_full[position / 3][position % 3]}};
+      end
+
+      for (int index = 0; index < 5; index++) begin
+        int position;
+
+        position = 3 + index + int'(index >= 4);
+        bottom_compare[index] <= split_compare(window_score[position / 3][position % 3], window_score[2][1])
+                               & {3{window_full[position / 3][position % 3]}};
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (state == DECIDE) begin
-      middle_keypoint <= middle_peak;
-      bottom_keypoint <= bottom_peak;
-      decision_x      <= edge_pass ? current.x : current.x - 1'b1;
-    end
+  always_comb begin
+    middle_beaten = 1'b0;
+    for (int index = 0; index < 8; index++)
+      middle_beaten |= greater(middle_compare[index]);
+
+    bottom_beaten = 1'b0;
+    for (int index = 0; index < 5; index++)
+      bottom_beaten |= greater(bottom_compare[index]);
   end
 
-  // A step decides (x-1, y-1), and also (x-1, y) on the last row. The edge
-  // pass repeats both for column W-1.
-  assign middle_due = row_above && (edge_pass || current.x != 9'd0);
-  assign bottom_due = last_row && (edge_pass || current.x != 9'd0);
+  always_ff @(posedge clk) begin
+    if (state == DECIDE) begin
+      middle_push    <= middle_due && greater(middle_threshold) && !middle_beaten;
+      bottom_push    <= bottom_due && greater(bottom_threshold) && !bottom_beaten;
+      middle_release <= middle_due;
+      bottom_release <= bottom_due;
+      decision_x     <= edge_pass ? current.x : current.x - 1'b1;
+    end
+  end
 
   // ===========================================================================
   // Record queue
@@ -538,7 +605,8 @@ module kdh_peak (
   logic [16:0]         keypoints;
   logic [4:0]          reserved;
   logic                release_entry;
-  logic [2:0]          start_cost;
+  logic [3:0]          start_edges;
+  logic                cost_valid;
 
   always_comb begin
     push        = 1'b0;
@@ -550,9 +618,9 @@ module kdh_peak (
                     payload: {current.y - 1'b1, window_score[1][1], window_scale[1][1]}};
 
     if (state == PUSH_MIDDLE) begin
-      push = middle_due && middle_keypoint;
+      push = middle_push;
     end else if (state == PUSH_BOTTOM) begin
-      push                = bottom_due && bottom_keypoint;
+      push                = bottom_push;
       push_record.parity  = current.parity;
       push_record.payload = {current.y, window_score[2][1], window_scale[2][1]};
     end else if (state == END_FRAME) begin
@@ -626,36 +694,44 @@ module kdh_peak (
   // ===========================================================================
 
   // Every started centre reserves a queue entry for each decision it can
-  // cause, so a push never finds the queue full.
-  function automatic logic [2:0] record_cost(input logic [8:0] x, input logic [7:0] y,
-                                             input logic [8:0] width, input logic [7:0] height);
-    logic final_column;
-    logic final_row;
+  // cause, so a push never finds the queue full. The edges of the start
+  // are registered first, and its cost is added in the next cycle.
+  function automatic logic [2:0] record_cost(input logic [3:0] edges);
+    logic first_column;
+    logic first_row;
+    logic right_edge;
+    logic bottom_edge;
 
-    final_column = x == width - 1'b1;
-    final_row    = y == height - 1'b1;
-    record_cost  = 3'(y != 8'd0 && x != 9'd0)
-                 + 3'(final_row && x != 9'd0)
-                 + 3'(final_column && y != 8'd0)
-                 + (final_column && final_row ? 3'd2 : 3'd0);
+    {first_column, first_row, right_edge, bottom_edge} = edges;
+    record_cost = 3'(!first_row && !first_column)
+                + 3'(bottom_edge && !first_column)
+                + 3'(right_edge && !first_row)
+                + (right_edge && bottom_edge ? 3'd2 : 3'd0);
   endfunction
 
-  assign start_cost    = record_cost(last_started.x, last_started.y, last_started.width, last_started.height);
-  assign release_entry = (state == PUSH_MIDDLE && middle_due)
-                      || (state == PUSH_BOTTOM && bottom_due)
+  assign release_entry = (state == PUSH_MIDDLE && middle_release)
+                      || (state == PUSH_BOTTOM && bottom_release)
                       || state == END_FRAME;
 
   always_ff @(posedge clk) begin
-    if (core_rst)
-      reserved <= '0;
-    else
-      reserved <= reserved + (started ? 5'(start_cost) : 5'd0) - 5'(release_entry);
+    if (started)
+      start_edges <= {latest_x == 9'd0, latest_y == 8'd0, final_column, latest_y == latest_height - 1'b1};
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      cost_valid <= 1'b0;
+      reserved   <= '0;
+    end else begin
+      cost_valid <= started;
+      reserved   <= reserved + (cost_valid ? 5'(record_cost(start_edges)) : 5'd0) - 5'(release_entry);
+    end
   end
 
   // The slot of centre (x, y) last held (x, y-2). That centre is decided
   // once the W-2 centres started after (x+1, y-1) are the only ones still
   // in flight, and its record, if any, must have left the queue and the
-  // emitter. start_ok is low for two cycles after a start, so the next
+  // emitter. start_ok is low for three cycles after a start, so the next
   // start always sees the counts that include it.
   logic       slot_pending;
   logic [3:0] in_flight;
@@ -675,6 +751,7 @@ module kdh_peak (
     else
       start_ok <= !centre_start
                && !started
+               && !cost_valid
                && centre_count != 3'(CENTRES)
                && 5'(record_count) + reserved <= 5'(RECORDS - MOST_RECORDS)
                && 9'(in_flight) + 9'd2 <= last_width
@@ -687,5 +764,62 @@ module kdh_peak (
     else
       peak_idle <= centre_count == 3'd0 && state == IDLE && record_count == 4'd0;
   end
+
+  // ===========================================================================
+  // Assertions
+  // ===========================================================================
+
+`ifndef SYNTHESIS
+  // Registers start random in simulation, so the checks wait for the first
+  // core reset.
+  logic reset_seen;
+
+  initial
+    reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (core_rst)
+      reset_seen <= 1'b1;
+  end
+
+  // The slot prediction holds only for starts in raster order
+  raster_order: assert property (
+    @(posedge clk) disable iff (!reset_seen || core_rst)
+    centre_start |-> centre_x == next_x
+                  && (centre_x == 9'd0 ? centre_y == 8'd0 || centre_y == latest_y + 8'd1 : centre_y == latest_y)
+  ) else $error("centre (%0d, %0d) started out of raster order", centre_x, centre_y);
+
+  start_allowed: assert property (
+    @(posedge clk) disable iff (!reset_seen || core_rst)
+    centre_start |-> $past(start_ok) && centre_count != 3'(CENTRES)
+  ) else $error("centre started without start_ok");
+
+  // Results are paired with centres in start order, one report each
+  logits_started: assert property (
+    @(posedge clk) disable iff (!reset_seen || core_rst)
+    logit_valid |-> centre_count != 3'd0
+  ) else $error("logits without a centre in flight");
+
+  done_once: assert property (
+    @(posedge clk) disable iff (!reset_seen || core_rst)
+    desc_done |-> centre_count != 3'd0 && !scale_ok[done_pointer]
+  ) else $error("descriptor report without a centre waiting for it");
+
+  // The engine decides one centre at a time, within its reservation
+  reservation_held: assert property (
+    @(posedge clk) disable iff (!reset_seen || core_rst)
+    release_entry |-> reserved != 5'd0
+  ) else $error("decision without a reserved queue entry");
+
+  queue_room: assert property (
+    @(posedge clk) disable iff (!reset_seen || core_rst)
+    push |-> record_count != 4'(RECORDS)
+  ) else $error("push to a full record queue");
+
+  queue_filled: assert property (
+    @(posedge clk) disable iff (!reset_seen || core_rst)
+    pop |-> record_count != 4'd0
+  ) else $error("pop from an empty record queue");
+`endif
 
 endmodule

@@ -26,16 +26,16 @@ module kdh_reduce #(
   // Control pipeline
   // ===========================================================================
 
-  logic [2:0] valid_pipe;
-  logic [1:0] logit_pipe [3];
-  logic [2:0] first_pipe;
-  logic [2:0] final_pipe;
+  logic [3:0] valid_pipe;
+  logic [1:0] logit_pipe [4];
+  logic [3:0] first_pipe;
+  logic [3:0] final_pipe;
 
   always_ff @(posedge clk) begin
     if (core_rst) begin
       valid_pipe <= '0;
     end else begin
-      valid_pipe <= {valid_pipe[1:0], in_valid};
+      valid_pipe <= {valid_pipe[2:0], in_valid};
     end
   end
 
@@ -43,8 +43,9 @@ module kdh_reduce #(
     logit_pipe[0] <= in_logit;
     logit_pipe[1] <= logit_pipe[0];
     logit_pipe[2] <= logit_pipe[1];
-    first_pipe    <= {first_pipe[1:0], in_first};
-    final_pipe    <= {final_pipe[1:0], in_final};
+    logit_pipe[3] <= logit_pipe[2];
+    first_pipe    <= {first_pipe[2:0], in_first};
+    final_pipe    <= {final_pipe[2:0], in_final};
   end
 
   // ===========================================================================
@@ -104,20 +105,44 @@ module kdh_reduce #(
   // Array sum
   // ===========================================================================
 
+  // The slice sums cross the array in a cycle of their own, and the adder
+  // takes them from registers beside it.
+  logic        clk_gather;
+  logic        clk_array;
+  logic [19:0] gathered [SLICES];
+
+  kdh_clock_gate u_gate_gather (
+    .clk         (clk),
+    .enable      (valid_pipe[1]),
+    .reset       (core_rst),
+    .test_enable (scan_en),
+    .gated_clk   (clk_gather)
+  );
+
+  always_ff @(posedge clk_gather) begin
+    gathered <= slice_sum;
+  end
+
   logic signed [21:0] array_total;
   logic [21:0]        array_sum;
 
   always_comb begin
     array_total = '0;
     for (int s = 0; s < SLICES; s++) begin
-      array_total = array_total + 22'(signed'(slice_sum[s]));
+      array_total = array_total + 22'(signed'(gathered[s]));
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (valid_pipe[1]) begin
-      array_sum <= array_total;
-    end
+  kdh_clock_gate u_gate_array (
+    .clk         (clk),
+    .enable      (valid_pipe[2]),
+    .reset       (core_rst),
+    .test_enable (scan_en),
+    .gated_clk   (clk_array)
+  );
+
+  always_ff @(posedge clk_array) begin
+    array_sum <= array_total;
   end
 
   // ===========================================================================
@@ -131,14 +156,14 @@ module kdh_reduce #(
 
   always_comb begin
     logit_next = 23'(signed'(array_sum));
-    if (!first_pipe[2]) begin
-      logit_next = logit[logit_pipe[2]] + 23'(signed'(array_sum));
+    if (!first_pipe[3]) begin
+      logit_next = logit[logit_pipe[3]] + 23'(signed'(array_sum));
     end
   end
 
   always_ff @(posedge clk) begin
-    if (valid_pipe[2]) begin
-      logit[logit_pipe[2]] <= logit_next;
+    if (valid_pipe[3]) begin
+      logit[logit_pipe[3]] <= logit_next;
     end
   end
 
@@ -146,7 +171,7 @@ module kdh_reduce #(
     if (core_rst) begin
       logit_valid <= 1'b0;
     end else begin
-      logit_valid <= valid_pipe[2] && final_pipe[2] && logit_pipe[2] == 2'd3;
+      logit_valid <= valid_pipe[3] && final_pipe[3] && logit_pipe[3] == 2'd3;
     end
   end
 

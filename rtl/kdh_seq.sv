@@ -57,6 +57,7 @@ module kdh_seq #(
   output logic [2:0]                          op_tag,
   output logic                                bcast_read,
   output logic [6:0]                          bcast_channel,
+  output logic [15:0]                         bcast_select,
 
   // Centre start
   output logic                                centre_start,
@@ -540,6 +541,7 @@ module kdh_seq #(
     logit         <= n_logit;
     scale_select  <= n_scale_select;
     bcast_channel <= n_bcast_channel;
+    bcast_select  <= 16'(1) << n_bcast_channel[3:0];
   end
 
   // ===========================================================================
