@@ -45,6 +45,7 @@ module kdh_comp (
   logic        magnitude_valid;
   logic [7:0]  scale;
   logic [14:0] reciprocal [4];
+  logic [16:0] reciprocal_triple [4];
   logic [8:0]  slot_x;
   logic        slot_parity;
 
@@ -52,8 +53,8 @@ module kdh_comp (
     magnitude = value[7] ? 8'(-value) : value;
   endfunction
 
-  // Magnitudes, scale and reciprocal take a cycle each. The first beat of
-  // components reaches the products five cycles after the extremes.
+  // Magnitudes, scale, reciprocal and triple take a cycle each. The first
+  // beat of components reaches the products five cycles after the extremes.
   always_ff @(posedge clk) begin
     if (norm_scale_valid) begin
       high_magnitude <= magnitude(norm_high);
@@ -65,9 +66,11 @@ module kdh_comp (
     if (magnitude_valid)
       scale <= (high_magnitude > low_magnitude) ? high_magnitude : low_magnitude;
 
-    // One copy of the reciprocal for each lane of the codes
-    for (int lane = 0; lane < 4; lane++)
-      reciprocal[lane] <= rcp_lookup(scale);
+    // One copy of the reciprocal and of its triple for each lane of the codes
+    for (int lane = 0; lane < 4; lane++) begin
+      reciprocal[lane]        <= rcp_lookup(scale);
+      reciprocal_triple[lane] <= {1'b0, reciprocal[lane], 1'b0} + 17'(reciprocal[lane]);
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -107,31 +110,36 @@ module kdh_comp (
     add_three[1] = ((a & b) | (a & c) | (b & c)) << 1;
   endfunction
 
-  // Eight rows to two in four levels. carry_in is added at bit 0, which is
-  // free in the first carry row.
-  function automatic logic [1:0][31:0] add_eight(input logic [7:0][31:0] rows, input logic carry_in);
-    logic [1:0][31:0] first_a;
-    logic [1:0][31:0] first_b;
-    logic [1:0][31:0] second_a;
-    logic [1:0][31:0] second_b;
-    logic [1:0][31:0] third;
+  // Rows of value * operand for a signed value, in radix 4, modulo 2^32.
+  // Each digit picks 0, 1, 2 or 3 times the operand, the triple being held
+  // ready. The top digit is signed, and a negative top row is inverted here
+  // and completed by adding value[7] at bit 0.
+  function automatic logic [3:0][31:0] radix_rows(input logic [7:0] value, input logic [31:0] single,
+                                                  input logic [31:0] triple);
+    for (int digit = 0; digit < 3; digit++) begin
+      case (value[2*digit +: 2])
+        2'd0:    radix_rows[digit] = 32'd0;
+        2'd1:    radix_rows[digit] = single << (2 * digit);
+        2'd2:    radix_rows[digit] = single << (2 * digit + 1);
+        default: radix_rows[digit] = triple << (2 * digit);
+      endcase
+    end
 
-    first_a       = add_three(rows[0], rows[1], rows[2]);
-    first_b       = add_three(rows[3], rows[4], rows[5]);
-    first_a[1][0] = carry_in;
-    second_a      = add_three(first_a[0], first_a[1], first_b[0]);
-    second_b      = add_three(first_b[1], rows[6], rows[7]);
-    third         = add_three(second_a[0], second_a[1], second_b[0]);
-    add_eight     = add_three(third[0], third[1], second_b[1]);
+    case (value[7:6])
+      2'd0:    radix_rows[3] = 32'd0;
+      2'd1:    radix_rows[3] = single << 6;
+      2'd2:    radix_rows[3] = ~(single << 7);
+      default: radix_rows[3] = ~(single << 6);
+    endcase
   endfunction
 
-  // Rows of value * operand for a signed value, modulo 2^32. The sign row
-  // is inverted here, and add_eight must add value[7] to complete its
-  // negation.
-  function automatic logic [7:0][31:0] signed_rows(input logic [7:0] value, input logic [31:0] operand);
-    for (int index = 0; index < 7; index++)
-      signed_rows[index] = value[index] ? operand << index : 32'd0;
-    signed_rows[7] = value[7] ? ~(operand << 7) : 32'd0;
+  // Four rows to two in two levels, carry_in added at bit 0
+  function automatic logic [1:0][31:0] add_four(input logic [3:0][31:0] rows, input logic carry_in);
+    logic [1:0][31:0] first;
+
+    first       = add_three(rows[0], rows[1], rows[2]);
+    first[1][0] = carry_in;
+    add_four    = add_three(first[0], first[1], rows[3]);
   endfunction
 
   function automatic logic [3:0] code(input logic [23:0] sum, input logic [23:0] carry);
@@ -161,7 +169,8 @@ module kdh_comp (
   // rounding add and the clamp follow in the next stage.
   always_comb begin
     for (int lane = 0; lane < 4; lane++)
-      code_pair[lane] = add_eight(signed_rows(half[8*lane +: 8], 32'(reciprocal[lane])), half[8*lane + 7]);
+      code_pair[lane] = add_four(radix_rows(half[8*lane +: 8], 32'(reciprocal[lane]), 32'(reciprocal_triple[lane])),
+                                 half[8*lane + 7]);
   end
 
   always_ff @(posedge clk) begin
@@ -367,6 +376,12 @@ module kdh_comp (
     @(posedge clk) disable iff (!reset_seen || core_rst)
     norm_valid |-> coding && !norm_scale_valid
   ) else $error("component beat outside a centre");
+
+  // The triple of the reciprocal is ready four cycles after the extremes
+  triple_ready: assert property (
+    @(posedge clk) disable iff (!reset_seen || core_rst)
+    norm_valid |-> !$past(norm_scale_valid) && !$past(norm_scale_valid, 2) && !$past(norm_scale_valid, 3)
+  ) else $error("component beat before the reciprocal was ready");
 
   beat_spacing: assert property (
     @(posedge clk) disable iff (!reset_seen || core_rst)

@@ -57,13 +57,47 @@ module kdh_norm #(
     add_eight     = add_three(third[0], third[1], second_b[1]);
   endfunction
 
-  // Rows of value * operand for a signed value, modulo 2^32. The sign row
-  // is inverted here, and add_eight must add value[7] to complete its
-  // negation.
-  function automatic logic [7:0][31:0] signed_rows(input logic [7:0] value, input logic [31:0] operand);
-    for (int index = 0; index < 7; index++)
-      signed_rows[index] = value[index] ? operand << index : 32'd0;
-    signed_rows[7] = value[7] ? ~(operand << 7) : 32'd0;
+  // Rows of value * operand for a signed value, in radix 4, modulo 2^32.
+  // Each digit picks 0, 1, 2 or 3 times the operand, the triple being held
+  // ready. The top digit is signed, and a negative top row is inverted here
+  // and completed by adding value[7] at bit 0.
+  function automatic logic [3:0][31:0] radix_rows(input logic [7:0] value, input logic [31:0] single,
+                                                  input logic [31:0] triple);
+    for (int digit = 0; digit < 3; digit++) begin
+      case (value[2*digit +: 2])
+        2'd0:    radix_rows[digit] = 32'd0;
+        2'd1:    radix_rows[digit] = single << (2 * digit);
+        2'd2:    radix_rows[digit] = single << (2 * digit + 1);
+        default: radix_rows[digit] = triple << (2 * digit);
+      endcase
+    end
+
+    case (value[7:6])
+      2'd0:    radix_rows[3] = 32'd0;
+      2'd1:    radix_rows[3] = single << 6;
+      2'd2:    radix_rows[3] = ~(single << 7);
+      default: radix_rows[3] = ~(single << 6);
+    endcase
+  endfunction
+
+  // Five rows to two in three levels, carry_in added at bit 0
+  function automatic logic [1:0][31:0] add_five(input logic [4:0][31:0] rows, input logic carry_in);
+    logic [1:0][31:0] first;
+    logic [1:0][31:0] second;
+
+    first       = add_three(rows[0], rows[1], rows[2]);
+    first[1][0] = carry_in;
+    second      = add_three(first[0], first[1], rows[3]);
+    add_five    = add_three(second[0], second[1], rows[4]);
+  endfunction
+
+  // Four rows to two in two levels, carry_in added at bit 0
+  function automatic logic [1:0][31:0] add_four(input logic [3:0][31:0] rows, input logic carry_in);
+    logic [1:0][31:0] first;
+
+    first       = add_three(rows[0], rows[1], rows[2]);
+    first[1][0] = carry_in;
+    add_four    = add_three(first[0], first[1], rows[3]);
   endfunction
 
   // ===========================================================================
@@ -85,6 +119,7 @@ module kdh_norm #(
   localparam logic [6:0] STEP_Y       = 7'd47;
   localparam logic [6:0] STEP_Y1      = 7'd51;
   localparam logic [6:0] STEP_EXTREME = 7'd52;
+  localparam logic [6:0] STEP_TRIPLE  = 7'd52;
   localparam logic [6:0] SCALE_FIRST  = 7'd55;
   localparam logic [6:0] SCALE_LAST   = 7'd86;
 
@@ -187,7 +222,7 @@ module kdh_norm #(
   // ===========================================================================
 
   logic signed [7:0]  sum_value [4];
-  logic [7:0][31:0]   square_rows [4];
+  logic [4:0][31:0]   square_rows [4];
   logic [1:0][31:0]   square_pair [4];
   logic [7:0][31:0]   group_rows;
   logic [1:0][31:0]   group_pair;
@@ -214,15 +249,30 @@ module kdh_norm #(
   endfunction
 
   // p^2 = (m + s)^2 = m^2 + 2sm + s, with s the sign of p and m the low
-  // seven bits of p inverted when s is set. No row is negative, so the two
-  // rows of a square add up to it without carrying out of 15 bits.
-  function automatic logic [7:0][31:0] square_terms(input logic [7:0] value);
+  // seven bits of p inverted when s is set. m^2 is built from the products
+  // m[i] m[j], once for i = j and doubled for i < j, so with 2sm no column
+  // holds more than five bits. Each bit goes to the lowest row that is free
+  // in its column. No bit is negative, so the two rows of a square add up
+  // to it without carrying out of 15 bits.
+  function automatic logic [4:0][31:0] square_terms(input logic [7:0] value);
     logic [6:0] magnitude;
+    int         height [15];
 
-    magnitude = value[6:0] ^ {7{value[7]}};
-    for (int index = 0; index < 7; index++)
-      square_terms[index] = magnitude[index] ? 32'(magnitude) << index : 32'd0;
-    square_terms[7] = value[7] ? 32'(magnitude) << 1 : 32'd0;
+    magnitude    = value[6:0] ^ {7{value[7]}};
+    square_terms = '0;
+    for (int index = 0; index < 15; index++)
+      height[index] = 0;
+
+    for (int i = 0; i < 7; i++) begin
+      square_terms[height[2 * i]][2 * i] = magnitude[i];
+      height[2 * i]++;
+      for (int j = i + 1; j < 7; j++) begin
+        square_terms[height[i + j + 1]][i + j + 1] = magnitude[i] & magnitude[j];
+        height[i + j + 1]++;
+      end
+      square_terms[height[i + 1]][i + 1] = value[7] & magnitude[i];
+      height[i + 1]++;
+    end
   endfunction
 
   always_comb begin
@@ -233,7 +283,7 @@ module kdh_norm #(
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
       square_rows[lane] = square_terms(sum_value[lane]);
-      square_pair[lane] = add_eight(square_rows[lane], sum_value[lane][7]);
+      square_pair[lane] = add_five(square_rows[lane], sum_value[lane][7]);
     end
     for (int lane = 0; lane < 4; lane++) begin
       group_rows[2*lane]     = 32'(square_sum[lane]);
@@ -295,6 +345,7 @@ module kdh_norm #(
   logic [15:0]       u;
   logic [15:0]       w;
   logic [15:0]       y1 [4];
+  logic [17:0]       y1_triple [4];
   logic [15:0]       operand_a;
   logic [15:0]       operand_b;
   logic [7:0][31:0]  low_rows;
@@ -330,10 +381,14 @@ module kdh_norm #(
     if (busy && step == STEP_W)
       w <= (product[31:16] < 16'd49152) ? 16'd49152 - product[31:16] : 16'd0;
 
-    // One copy of y1 for each lane of the scaling
+    // One copy of y1 and of its triple for each lane of the scaling
     if (busy && step == STEP_Y1)
       for (int lane = 0; lane < 4; lane++)
         y1[lane] <= product[30:15];
+
+    if (busy && step == STEP_TRIPLE)
+      for (int lane = 0; lane < 4; lane++)
+        y1_triple[lane] <= {1'b0, y1[lane], 1'b0} + 18'(y1[lane]);
   end
 
   // Shared 16x16 multiplier in three stages: each operand byte gives eight
@@ -400,7 +455,7 @@ module kdh_norm #(
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
       scale_value[lane] = scale_pick[8*lane +: 8];
-      scale_pair[lane]  = add_eight(signed_rows(scale_value[lane], {16'd0, y1[lane]}), scale_value[lane][7]);
+      scale_pair[lane]  = add_four(radix_rows(scale_value[lane], 32'(y1[lane]), 32'(y1_triple[lane])), scale_value[lane][7]);
     end
   end
 

@@ -472,6 +472,8 @@ module kdh_peak (
   logic [15:0] window_score [3][3];
   logic [7:0]  window_scale [1:2][3];
   logic        window_full  [3][3];
+  logic [15:0] middle_centre;
+  logic [15:0] bottom_centre;
   logic        shift_in;
   logic        shift_empty;
 
@@ -493,6 +495,10 @@ module kdh_peak (
       window_scale[1][2] <= middle_word[23:16];
       window_score[2][2] <= current_score;
       window_scale[2][2] <= current_scale;
+
+      // Copies of the two centres for the comparisons
+      middle_centre <= window_score[1][2];
+      bottom_centre <= window_score[2][2];
     end
   end
 
@@ -549,14 +555,14 @@ module kdh_peak (
   // p / 3 and column p % 3, and the centres are at 4 and 7.
   always_ff @(posedge clk) begin
     if (state == COMPARE) begin
-      middle_threshold <= split_compare(window_score[1][1], current.threshold);
-      bottom_threshold <= split_compare(window_score[2][1], current.threshold);
+      middle_threshold <= split_compare(middle_centre, current.threshold);
+      bottom_threshold <= split_compare(bottom_centre, current.threshold);
 
       for (int index = 0; index < 8; index++) begin
         int position;
 
         position = index + int'(index >= 4);
-        middle_compare[index] <= split_compare(window_score[position / 3][position % 3], window_score[1][1])
+        middle_compare[index] <= split_compare(window_score[position / 3][position % 3], middle_centre)
                                & {3{window_full[position / 3][position % 3]}};
       end
 
@@ -564,7 +570,7 @@ module kdh_peak (
         int position;
 
         position = 3 + index + int'(index >= 4);
-        bottom_compare[index] <= split_compare(window_score[position / 3][position % 3], window_score[2][1])
+        bottom_compare[index] <= split_compare(window_score[position / 3][position % 3], bottom_centre)
                                & {3{window_full[position / 3][position % 3]}};
       end
     end
