@@ -217,10 +217,14 @@ module kdh_cfg (
   assign address = request_address;
   assign index   = address[4:2];
 
+  function automatic logic in_weights(logic [15:0] byte_address);
+    return (byte_address >= 16'h1000 && byte_address <= 16'h147F)
+        || (byte_address >= 16'h1800 && byte_address <= 16'h1BFF)
+        || (byte_address >= 16'h4000 && byte_address <= 16'h7FFF);
+  endfunction
+
   assign register_range = address[15:5] == 11'd0;
-  assign weight_range   = (address >= 16'h1000 && address <= 16'h147F)
-                       || (address >= 16'h1800 && address <= 16'h1BFF)
-                       || (address >= 16'h4000 && address <= 16'h7FFF);
+  assign weight_range   = in_weights(address);
 
   assign head_idle = front_idle && back_idle;
 
@@ -320,20 +324,36 @@ module kdh_cfg (
 
   // The staging line has no reset and keeps its words through a core reset,
   // so its clock gates stay closed while the reset is asserted.
+  //
+  // A store also needs the head idle, which the front and back report in
+  // the same cycle. Each word gate therefore opens from a register while a
+  // weight write to its word is held or being issued on the register port,
+  // and the store itself comes in as a load enable.
   for (genvar word = 0; word < 16; word++) begin : g_staging
+    logic        word_enable;
     logic        word_clk;
     logic [31:0] staged;
 
+    always_ff @(posedge clk) begin
+      word_enable <= !lite_rst && !core_rst
+                  && ((request && request_write && in_weights(request_address)
+                       && request_address[5:2] == 4'(word))
+                   || (issue_write && in_weights(write_address)
+                       && write_address[5:2] == 4'(word)));
+    end
+
     kdh_clock_gate u_gate (
       .clk         (clk),
-      .enable      (store_word && address[5:2] == 4'(word)),
+      .enable      (word_enable),
       .reset       (1'b0),
       .test_enable (scan_en),
       .gated_clk   (word_clk)
     );
 
-    always_ff @(posedge word_clk)
-      staged <= write_data;
+    always_ff @(posedge word_clk) begin
+      if (store_word && address[5:2] == 4'(word))
+        staged <= write_data;
+    end
 
     assign wr_data[32*word +: 32] = staged;
   end

@@ -9,7 +9,8 @@ module kdh_lane #(
   input  logic                             clk_operand,
   input  logic                             clk_product,
   input  logic                             clk_acc,
-  input  logic                             clk_rq_partial,
+  input  logic                             clk_rq_acc,
+  input  logic                             clk_rq_digit,
   input  logic                             clk_rq_product,
   input  logic                             clk_rq_shift,
   input  logic                             clk_rq_result,
@@ -24,8 +25,9 @@ module kdh_lane #(
   input  logic [7:0]                       broadcast,
   input  logic [7:0]                       weight,
 
-  // Accumulate and scale controls
+  // Accumulate, requantizer and scale controls
   input  logic                             first,
+  input  logic [3:0]                       next_digit,
   input  logic                             mult_load,
   input  logic                             shift_load,
 
@@ -46,55 +48,22 @@ module kdh_lane #(
     return ((a & b) | (a & c) | (b & c)) << 1;
   endfunction
 
-  function automatic logic [30:0] csa31_sum(logic [30:0] a, logic [30:0] b, logic [30:0] c);
-    return a ^ b ^ c;
-  endfunction
-
-  function automatic logic [30:0] csa31_carry(logic [30:0] a, logic [30:0] b, logic [30:0] c);
-    return ((a & b) | (a & c) | (b & c)) << 1;
-  endfunction
-
-  // Digit k of an unsigned multiplier as four one-hot selects (+1, +2, -1,
-  // -2) in bits 4k to 4k+3, and bit 7 as a fifth digit of 0 or 1
-  function automatic logic [16:0] recode(logic [7:0] m);
-    logic [8:0]  bits;
-    logic [16:0] code;
-    logic        one;
-    logic        two;
-    logic        negative;
-
-    bits = {m, 1'b0};
-    for (int k = 0; k < 4; k++) begin
-      one      = bits[2*k+1] ^ bits[2*k];
-      two      = (bits[2*k+2] && !bits[2*k+1] && !bits[2*k]) || (!bits[2*k+2] && bits[2*k+1] && bits[2*k]);
-      negative = bits[2*k+2] && !(bits[2*k+1] && bits[2*k]);
-      code[4*k +: 4] = {two && negative, one && negative, two && !negative, one && !negative};
-    end
-    code[16] = m[7];
-    return code;
-  endfunction
-
   // ===========================================================================
   // Scales and own pointwise outputs
   // ===========================================================================
 
   // Multipliers and shifts sit in two rings in the order of the requantizer
   // passes of a position (depthwise parts, then pointwise parts). A ring
-  // turns by one with each pass and the scale in use is always entry 0,
-  // which needs no select. Loading shifts the new value in at the far end.
+  // turns by one after each pass has used its entry 0, so the scale in use
+  // needs no select. Loading shifts the new value in at the far end.
   logic [7:0] mult_ring  [SCALES];
   logic [4:0] shift_ring [SCALES];
-
-  // The requantizer takes entry 0 in radix-4 digits, recoded as the ring
-  // turns, so that its rows start from registers.
-  logic [16:0] scale_code;
 
   always_ff @(posedge clk_mult) begin
     for (int k = 0; k < SCALES - 1; k++) begin
       mult_ring[k] <= mult_ring[k+1];
     end
     mult_ring[SCALES-1] <= mult_load ? weight : mult_ring[0];
-    scale_code          <= recode(mult_ring[1]);
   end
 
   always_ff @(posedge clk_shift) begin
@@ -208,6 +177,7 @@ module kdh_lane #(
   logic [23:0] addend_carry;
   logic [23:0] row_sum;
   logic [23:0] row_carry;
+  logic [23:0] acc_next;
 
   always_comb begin
     acc_base     = acc_load ? 24'd0 : acc;
@@ -215,78 +185,70 @@ module kdh_lane #(
     addend_carry = {8'd0, partial_carry, 5'd0};
     row_sum      = acc_base ^ addend_sum ^ addend_carry;
     row_carry    = {((acc_base[22:0] & addend_sum[22:0]) | (acc_base[22:0] & addend_carry[22:0]) | (addend_sum[22:0] & addend_carry[22:0])), 1'b0};
+    acc_next     = row_sum + row_carry;
   end
 
   always_ff @(posedge clk_acc) begin
-    acc <= row_sum + row_carry;
+    acc <= acc_next;
   end
 
   assign product = acc[15:0];
 
   // ===========================================================================
-  // Requantizer: multiply, add, shift, saturate
+  // Requantizer: digit-serial multiply, shift, saturate
   // ===========================================================================
 
-  // Rows of the signed accumulator times the recoded multiplier. Five rows
-  // in place of eight save one level of 3:2 adders in this stage. The sign
-  // bit of every row is inverted, and row 0 carries the constant 0x15800000
-  // that makes up for them, folded into its bits 23 to 28. The fifth row
-  // also holds the +1 of each negated digit in its low bits.
-  logic [23:0] acc_single;
-  logic [23:0] acc_double;
-  logic [23:0] digit_row [4];
-  logic [30:0] mult_row [5];
+  // The last sum of a pass is copied from the accumulator adder at the edge
+  // that the accumulator takes it. The first digit then starts from a
+  // register, and the next pass can load the accumulator behind it.
+  logic [22:0] rq_acc;
+
+  always_ff @(posedge clk_rq_acc) begin
+    rq_acc <= acc_next[22:0];
+  end
+
+  // Radix-4 digits of the multiplier, most significant first, recoded one
+  // cycle ahead. Each lane registers its own first-cycle flags, so that their
+  // fan-out stays off the multiplier path.
+  logic [2:0] next_bits;
+  logic       digit_one;
+  logic       digit_two;
+  logic       digit_negative;
+  logic       digit_fold;
+  logic       digit_keep;
 
   always_comb begin
-    acc_single = {acc[22], acc[22:0]};
-    acc_double = {acc[22:0], 1'b0};
-    for (int k = 0; k < 4; k++) begin
-      digit_row[k] = (acc_single & {24{scale_code[4*k]}})
-                   | (acc_double & {24{scale_code[4*k+1]}})
-                   | (~acc_single & {24{scale_code[4*k+2]}})
-                   | (~acc_double & {24{scale_code[4*k+3]}});
-      mult_row[k]  = 31'({~digit_row[k][23], digit_row[k][22:0]}) << (2 * k);
-    end
-    mult_row[0][23] = digit_row[0][23];
-    mult_row[0][24] = digit_row[0][23];
-    mult_row[0][25] = ~digit_row[0][23];
-    mult_row[0][26] = 1'b1;
-    mult_row[0][28] = 1'b1;
-
-    mult_row[4] = {~(scale_code[16] & acc[22]), acc[21:0] & {22{scale_code[16]}}, 8'd0};
-    for (int k = 0; k < 4; k++) begin
-      mult_row[4][2*k] = scale_code[4*k+2] | scale_code[4*k+3];
-    end
+    next_bits = (mult_ring[0][7:5] & {3{next_digit[3]}})
+              | (mult_ring[0][5:3] & {3{next_digit[2]}})
+              | (mult_ring[0][3:1] & {3{next_digit[1]}})
+              | ({mult_ring[0][1:0], 1'b0} & {3{next_digit[0]}});
   end
 
-  logic [30:0] msum1;
-  logic [30:0] mcarry1;
-  logic [30:0] msum2;
-  logic [30:0] mcarry2;
-  logic [30:0] msum3;
-  logic [30:0] mcarry3;
-
-  always_comb begin
-    msum1   = csa31_sum(mult_row[0], mult_row[1], mult_row[2]);
-    mcarry1 = csa31_carry(mult_row[0], mult_row[1], mult_row[2]);
-    msum2   = csa31_sum(msum1, mcarry1, mult_row[3]);
-    mcarry2 = csa31_carry(msum1, mcarry1, mult_row[3]);
-    msum3   = csa31_sum(msum2, mcarry2, mult_row[4]);
-    mcarry3 = csa31_carry(msum2, mcarry2, mult_row[4]);
+  always_ff @(posedge clk_rq_digit) begin
+    digit_one      <= next_bits[1] ^ next_bits[0];
+    digit_two      <= (next_bits[2] && !next_bits[1] && !next_bits[0]) || (!next_bits[2] && next_bits[1] && next_bits[0]);
+    digit_negative <= next_bits[2] && !(next_bits[1] && next_bits[0]);
+    digit_fold     <= next_digit[3] && mult_ring[0][7];
+    digit_keep     <= !next_digit[3];
   end
 
-  logic [30:0] rq_sum;
-  logic [30:1] rq_carry;
-
-  always_ff @(posedge clk_rq_partial) begin
-    rq_sum   <= msum3;
-    rq_carry <= mcarry3[30:1];
-  end
-
+  // A negative digit adds the complement of its multiple, and its carry in
+  // takes bit 0 of the shifted product, which is always zero. In the first
+  // cycle the unsigned top bit of the multiplier, four times the weight of
+  // the first digit, stands in for the shifted product.
+  logic [24:0] multiple;
+  logic [24:0] digit_row;
+  logic [28:0] upper;
   logic [30:0] rq_product;
 
+  always_comb begin
+    multiple  = {{2{rq_acc[22]}}, rq_acc};
+    digit_row = ((multiple & {25{digit_one}}) | ({multiple[23:0], 1'b0} & {25{digit_two}})) ^ {25{digit_negative}};
+    upper     = ({{6{rq_acc[22]}}, rq_acc} & {29{digit_fold}}) | (rq_product[28:0] & {29{digit_keep}});
+  end
+
   always_ff @(posedge clk_rq_product) begin
-    rq_product <= rq_sum + {rq_carry, 1'b0};
+    rq_product <= {upper, 1'b0, digit_negative} + {{6{digit_row[24]}}, digit_row};
   end
 
   // Shift stage, kept short for guard and sticky bits of a rounding mode

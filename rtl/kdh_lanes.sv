@@ -114,8 +114,8 @@ module kdh_lanes #(
   logic [16*LANES-1:0] products;
   op_t                 slice_op4 [SLICES];
   op_t                 slice_op7 [SLICES];
-  rq_t                 slice_rq3 [SLICES];
-  rq_t                 slice_rq4 [SLICES];
+  rq_t                 slice_rq5 [SLICES];
+  rq_t                 slice_rq6 [SLICES];
 
   kdh_bcast #(
     .LANES (LANES)
@@ -123,8 +123,8 @@ module kdh_lanes #(
     .clk            (clk),
     .core_rst       (core_rst),
     .scan_en        (scan_en),
-    .write_valid    (slice_rq4[0].valid && !slice_rq4[0].pointwise),
-    .write_part     (slice_rq4[0].part),
+    .write_valid    (slice_rq6[0].valid && !slice_rq6[0].pointwise),
+    .write_part     (slice_rq6[0].part),
     .write_data     (results),
     .read_valid     (bcast_read),
     .read_channel   (bcast_channel),
@@ -160,8 +160,8 @@ module kdh_lanes #(
       pw_valid <= 1'b0;
       pw_part  <= '0;
     end else begin
-      pw_valid <= slice_rq3[0].valid && slice_rq3[0].pointwise;
-      pw_part  <= slice_rq3[0].part;
+      pw_valid <= slice_rq5[0].valid && slice_rq5[0].pointwise;
+      pw_part  <= slice_rq5[0].part;
     end
   end
 
@@ -176,45 +176,57 @@ module kdh_lanes #(
     op_t op5;
     op_t op6;
     op_t op7;
+    rq_t rq0;
     rq_t rq1;
     rq_t rq2;
     rq_t rq3;
     rq_t rq4;
+    rq_t rq5;
+    rq_t rq6;
 
+    // Requantizer stages of a pass: rq0 to rq3 hold the four multiplier
+    // digits, rq4 the shift, rq5 the saturation and rq6 the result.
     always_ff @(posedge clk) begin
       if (core_rst) begin
         op4 <= '0;
         op5 <= '0;
         op6 <= '0;
         op7 <= '0;
+        rq0 <= '0;
         rq1 <= '0;
         rq2 <= '0;
         rq3 <= '0;
         rq4 <= '0;
+        rq5 <= '0;
+        rq6 <= '0;
       end else begin
         op4           <= op3;
         op5           <= op4;
         op6           <= op5;
         op7           <= op6;
-        rq1.valid     <= op7.mac && op7.last;
-        rq1.pointwise <= op7.kind == K_POINTWISE;
-        rq1.part      <= op7.part;
+        rq0.valid     <= op6.mac && op6.last;
+        rq0.pointwise <= op6.kind == K_POINTWISE;
+        rq0.part      <= op6.part;
+        rq1           <= rq0;
         rq2           <= rq1;
         rq3           <= rq2;
         rq4           <= rq3;
+        rq5           <= rq4;
+        rq6           <= rq5;
       end
     end
 
     assign slice_op4[s] = op4;
     assign slice_op7[s] = op7;
-    assign slice_rq3[s] = rq3;
-    assign slice_rq4[s] = rq4;
+    assign slice_rq5[s] = rq5;
+    assign slice_rq6[s] = rq6;
 
     // Clock gates of the lane register groups
     logic             clk_operand;
     logic             clk_product;
     logic             clk_acc;
-    logic             clk_rq_partial;
+    logic             clk_rq_acc;
+    logic             clk_rq_digit;
     logic             clk_rq_product;
     logic             clk_rq_shift;
     logic             clk_rq_result;
@@ -223,23 +235,28 @@ module kdh_lanes #(
     logic             clk_shift;
     logic             mult_load;
     logic             shift_load;
+    logic [3:0]       next_digit;
 
     assign mult_load  = op4.scale && !op4.scale_select[0];
     assign shift_load = op4.scale && op4.scale_select[0];
+    assign next_digit = {op6.mac && op6.last, rq0.valid, rq1.valid, rq2.valid};
 
-    // Scale rings turn with each requantizer pass and shift in new scales
+    // No lane register has a reset, so no lane gate opens for one. The
+    // enables then come from the slice pipeline registers alone.
+
+    // Scale rings turn after the last use of each scale and shift in new ones
     kdh_clock_gate u_gate_mult (
       .clk         (clk),
-      .enable      ((op7.mac && op7.last) || mult_load),
-      .reset       (core_rst),
+      .enable      (rq2.valid || mult_load),
+      .reset       (1'b0),
       .test_enable (scan_en),
       .gated_clk   (clk_mult)
     );
 
     kdh_clock_gate u_gate_shift (
       .clk         (clk),
-      .enable      (rq2.valid || shift_load),
-      .reset       (core_rst),
+      .enable      (rq4.valid || shift_load),
+      .reset       (1'b0),
       .test_enable (scan_en),
       .gated_clk   (clk_shift)
     );
@@ -247,7 +264,7 @@ module kdh_lanes #(
     kdh_clock_gate u_gate_operand (
       .clk         (clk),
       .enable      (op4.mac),
-      .reset       (core_rst),
+      .reset       (1'b0),
       .test_enable (scan_en),
       .gated_clk   (clk_operand)
     );
@@ -255,7 +272,7 @@ module kdh_lanes #(
     kdh_clock_gate u_gate_product (
       .clk         (clk),
       .enable      (op5.mac),
-      .reset       (core_rst),
+      .reset       (1'b0),
       .test_enable (scan_en),
       .gated_clk   (clk_product)
     );
@@ -263,39 +280,47 @@ module kdh_lanes #(
     kdh_clock_gate u_gate_acc (
       .clk         (clk),
       .enable      (op6.mac),
-      .reset       (core_rst),
+      .reset       (1'b0),
       .test_enable (scan_en),
       .gated_clk   (clk_acc)
     );
 
-    kdh_clock_gate u_gate_rq_partial (
+    kdh_clock_gate u_gate_rq_acc (
       .clk         (clk),
-      .enable      (op7.mac && op7.last),
-      .reset       (core_rst),
+      .enable      (op6.mac && op6.last),
+      .reset       (1'b0),
       .test_enable (scan_en),
-      .gated_clk   (clk_rq_partial)
+      .gated_clk   (clk_rq_acc)
+    );
+
+    kdh_clock_gate u_gate_rq_digit (
+      .clk         (clk),
+      .enable      (|next_digit),
+      .reset       (1'b0),
+      .test_enable (scan_en),
+      .gated_clk   (clk_rq_digit)
     );
 
     kdh_clock_gate u_gate_rq_product (
       .clk         (clk),
-      .enable      (rq1.valid),
-      .reset       (core_rst),
+      .enable      (rq0.valid || rq1.valid || rq2.valid || rq3.valid),
+      .reset       (1'b0),
       .test_enable (scan_en),
       .gated_clk   (clk_rq_product)
     );
 
     kdh_clock_gate u_gate_rq_shift (
       .clk         (clk),
-      .enable      (rq2.valid),
-      .reset       (core_rst),
+      .enable      (rq4.valid),
+      .reset       (1'b0),
       .test_enable (scan_en),
       .gated_clk   (clk_rq_shift)
     );
 
     kdh_clock_gate u_gate_rq_result (
       .clk         (clk),
-      .enable      (rq3.valid),
-      .reset       (core_rst),
+      .enable      (rq5.valid),
+      .reset       (1'b0),
       .test_enable (scan_en),
       .gated_clk   (clk_rq_result)
     );
@@ -303,8 +328,8 @@ module kdh_lanes #(
     for (genvar q = 0; q < PARTS - 1; q++) begin : g_part
       kdh_clock_gate u_gate_own (
         .clk         (clk),
-        .enable      (rq4.valid && rq4.pointwise && rq4.part == q),
-        .reset       (core_rst),
+        .enable      (rq6.valid && rq6.pointwise && rq6.part == q),
+        .reset       (1'b0),
         .test_enable (scan_en),
         .gated_clk   (clk_own[q])
       );
@@ -312,8 +337,14 @@ module kdh_lanes #(
 
     scale_quiet: assert property (
       @(posedge clk) disable iff (core_rst !== 1'b0)
-      op4.scale |-> !(op7.mac && op7.last) && !rq2.valid
+      op4.scale |-> !(|next_digit) && !rq4.valid
     ) else $error("scale load met a requantizer pass");
+
+    // A new pass may enter the multiplier during the last digit of the one before
+    requantizer_free: assert property (
+      @(posedge clk) disable iff (core_rst !== 1'b0)
+      op6.mac && op6.last |-> !(|next_digit[2:0])
+    ) else $error("requantizer pass met a pass still in the multiplier");
 
     // Lanes
     for (genvar k = 0; k < 16; k++) begin : g_lane
@@ -325,7 +356,8 @@ module kdh_lanes #(
         .clk_operand     (clk_operand),
         .clk_product     (clk_product),
         .clk_acc         (clk_acc),
-        .clk_rq_partial  (clk_rq_partial),
+        .clk_rq_acc      (clk_rq_acc),
+        .clk_rq_digit    (clk_rq_digit),
         .clk_rq_product  (clk_rq_product),
         .clk_rq_shift    (clk_rq_shift),
         .clk_rq_result   (clk_rq_result),
@@ -338,6 +370,7 @@ module kdh_lanes #(
         .broadcast       (bcast_data[8*s +: 8]),
         .weight          (w_data[8*LANE +: 8]),
         .first           (op5.first),
+        .next_digit      (next_digit),
         .mult_load       (mult_load),
         .shift_load      (shift_load),
         .product         (products[16*LANE +: 16]),

@@ -299,6 +299,8 @@ module kdh_linebuf #(
   // Window storage
   // ===========================================================================
 
+  // The beat registers have no reset, so their gates do not open for one,
+  // and the enable comes from the input stage alone.
   logic [1023:0] window [3];
 
   for (genvar w = 0; w < 3; w++) begin : g_slot
@@ -309,7 +311,7 @@ module kdh_linebuf #(
       kdh_clock_gate u_gate (
         .clk         (clk),
         .enable      (store && tail == w && beat == b),
-        .reset       (core_rst),
+        .reset       (1'b0),
         .test_enable (scan_en),
         .gated_clk   (clk_beat)
       );
@@ -390,13 +392,17 @@ module kdh_linebuf #(
   // line-buffer writes
   logic [8*LANES-1:0] window_read;
   logic [8*LANES-1:0] window_stage;
+  logic               window_stage_enable;
   logic               clk_window_read;
   logic               clk_window_stage;
 
+  // The window registers have no reset, so their gates do not open for one.
+  // win_read is a register in the sequencer and is known only in its own
+  // cycle, so the read gate takes it unchanged.
   kdh_clock_gate u_gate_window_read (
     .clk         (clk),
     .enable      (win_read),
-    .reset       (core_rst),
+    .reset       (1'b0),
     .test_enable (scan_en),
     .gated_clk   (clk_window_read)
   );
@@ -405,10 +411,19 @@ module kdh_linebuf #(
     window_read <= window[win_slot][8*LANES*win_part +: 8*LANES];
   end
 
+  // Equal to tap1 || write1
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      window_stage_enable <= 1'b0;
+    end else begin
+      window_stage_enable <= win_read || lb_write;
+    end
+  end
+
   kdh_clock_gate u_gate_window_stage (
     .clk         (clk),
-    .enable      (tap1 || write1),
-    .reset       (core_rst),
+    .enable      (window_stage_enable),
+    .reset       (1'b0),
     .test_enable (scan_en),
     .gated_clk   (clk_window_stage)
   );
@@ -429,6 +444,7 @@ module kdh_linebuf #(
     logic [127:0]     rd_out [BANKS];
     logic [127:0]     read_data;
     logic [127:0]     distribute;
+    logic             stage_enable;
     logic             clk_slice_stage;
     logic             clk_read_data;
     logic             clk_distribute;
@@ -437,13 +453,15 @@ module kdh_linebuf #(
     // reached the slice
     always_ff @(posedge clk) begin
       if (core_rst) begin
-        ce <= '0;
-        we <= 1'b0;
+        ce           <= '0;
+        we           <= 1'b0;
+        stage_enable <= 1'b0;
       end else begin
         for (int b = 0; b < BANKS; b++) begin
           ce[b] <= (lb_read && lb_word[11:8] == 4'(b)) || (write2 && write_word2[11:8] == 4'(b));
         end
-        we <= write2;
+        we           <= write2;
+        stage_enable <= tap1 || write1;
       end
     end
 
@@ -453,8 +471,8 @@ module kdh_linebuf #(
 
     kdh_clock_gate u_gate_stage (
       .clk         (clk),
-      .enable      (tap2 || write2),
-      .reset       (core_rst),
+      .enable      (stage_enable),
+      .reset       (1'b0),
       .test_enable (scan_en),
       .gated_clk   (clk_slice_stage)
     );

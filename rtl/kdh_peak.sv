@@ -146,28 +146,46 @@ module kdh_peak (
     end
   end
 
+  // A centre starts only in the cycle after start_ok, so each entry gate
+  // opens from a register when start_ok is high and its entry is the next
+  // to be written. The start itself comes in as a load enable. The entries
+  // have no reset, so their gates do not open for one.
+  logic [1:0] start_pointer_next;
+
+  assign start_pointer_next = centre_start ? start_pointer + 1'b1 : start_pointer;
+
   for (genvar index = 0; index < CENTRES; index++) begin : g_centre
+    logic    entry_enable;
     logic    entry_clk;
     centre_t entry;
 
+    always_ff @(posedge clk) begin
+      if (core_rst)
+        entry_enable <= 1'b0;
+      else
+        entry_enable <= start_ok && start_pointer_next == 2'(index);
+    end
+
     kdh_clock_gate u_gate (
       .clk         (clk),
-      .enable      (centre_start && start_pointer == 2'(index)),
-      .reset       (core_rst),
+      .enable      (entry_enable),
+      .reset       (1'b0),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
 
-    always_ff @(posedge entry_clk)
-      entry <= '{x:          centre_x,
-                 y:          centre_y,
-                 parity:     next_parity,
-                 frame:      centre_frame,
-                 camera:     centre_camera,
-                 width:      centre_width,
-                 height:     centre_height,
-                 threshold:  centre_threshold,
-                 head_shift: centre_head_shift};
+    always_ff @(posedge entry_clk) begin
+      if (centre_start && start_pointer == 2'(index))
+        entry <= '{x:          centre_x,
+                   y:          centre_y,
+                   parity:     next_parity,
+                   frame:      centre_frame,
+                   camera:     centre_camera,
+                   width:      centre_width,
+                   height:     centre_height,
+                   threshold:  centre_threshold,
+                   head_shift: centre_head_shift};
+    end
 
     assign centre[index] = entry;
   end

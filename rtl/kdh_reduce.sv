@@ -31,11 +31,20 @@ module kdh_reduce #(
   logic [3:0] first_pipe;
   logic [3:0] final_pipe;
 
+  logic gather_enable;
+  logic array_enable;
+
+  // gather_enable and array_enable copy valid_pipe[1] and valid_pipe[2]
+  // beside their gates
   always_ff @(posedge clk) begin
     if (core_rst) begin
-      valid_pipe <= '0;
+      valid_pipe    <= '0;
+      gather_enable <= 1'b0;
+      array_enable  <= 1'b0;
     end else begin
-      valid_pipe <= {valid_pipe[2:0], in_valid};
+      valid_pipe    <= {valid_pipe[2:0], in_valid};
+      gather_enable <= valid_pipe[0];
+      array_enable  <= valid_pipe[1];
     end
   end
 
@@ -55,10 +64,12 @@ module kdh_reduce #(
   logic        clk_quad;
   logic [17:0] quad_sum [QUADS];
 
+  // The sums have no reset, so no gate here opens for one. The quad gate
+  // takes in_valid as it comes from the lanes.
   kdh_clock_gate u_gate_quad (
     .clk         (clk),
     .enable      (in_valid),
-    .reset       (core_rst),
+    .reset       (1'b0),
     .test_enable (scan_en),
     .gated_clk   (clk_quad)
   );
@@ -113,8 +124,8 @@ module kdh_reduce #(
 
   kdh_clock_gate u_gate_gather (
     .clk         (clk),
-    .enable      (valid_pipe[1]),
-    .reset       (core_rst),
+    .enable      (gather_enable),
+    .reset       (1'b0),
     .test_enable (scan_en),
     .gated_clk   (clk_gather)
   );
@@ -135,8 +146,8 @@ module kdh_reduce #(
 
   kdh_clock_gate u_gate_array (
     .clk         (clk),
-    .enable      (valid_pipe[2]),
-    .reset       (core_rst),
+    .enable      (array_enable),
+    .reset       (1'b0),
     .test_enable (scan_en),
     .gated_clk   (clk_array)
   );

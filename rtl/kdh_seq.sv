@@ -88,6 +88,12 @@ module kdh_seq #(
   localparam logic [1:0] K_POINTWISE = 2'd1;
   localparam logic [1:0] K_HEAD      = 2'd2;
 
+  // Each gap is four cycles, the least that the requantizer allows. Depthwise
+  // part 0 enters the broadcast file 14 cycles after its last operation is
+  // issued, and a pass 1 result is in the lane 13 cycles after it.
+  localparam logic [6:0]           GAP_A_LAST   = 7'd3;
+  localparam logic [6:0]           GAP_B_LAST   = 7'd3;
+
   localparam logic [8:0]           ALL_RELEASED = 9'h1FF;
   localparam logic [PART_BITS-1:0] LAST_PART    = PART_BITS'(PARTS - 1);
 
@@ -235,7 +241,7 @@ module kdh_seq #(
           end
           SEG_GAP_A, SEG_GAP_B: begin
             index <= index + 7'd1;
-            if (index == 7'd2) begin
+            if (index == (seg == SEG_GAP_A ? GAP_A_LAST : GAP_B_LAST)) begin
               index <= '0;
               seg   <= seg + 3'd1;
             end

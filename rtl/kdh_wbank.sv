@@ -97,22 +97,22 @@ module kdh_wbank #(
     logic [127:0] rd_out;
     logic         read_enable;
     logic         read1;
-    logic         read2;
+    logic         read_data_enable;
     logic         clk_read;
 
     assign read_enable = pw_read && (SLICES == 4 || pw_upper == 1'(m / 2));
 
     always_ff @(posedge clk) begin
       if (core_rst) begin
-        ce    <= 1'b0;
-        we    <= 1'b0;
-        read1 <= 1'b0;
-        read2 <= 1'b0;
+        ce               <= 1'b0;
+        we               <= 1'b0;
+        read1            <= 1'b0;
+        read_data_enable <= 1'b0;
       end else begin
-        ce    <= read_enable || (wr_valid && wr_line[8]);
-        we    <= wr_valid && wr_line[8];
-        read1 <= read_enable;
-        read2 <= read1;
+        ce               <= read_enable || (wr_valid && wr_line[8]);
+        we               <= wr_valid && wr_line[8];
+        read1            <= read_enable;
+        read_data_enable <= read1;
       end
     end
 
@@ -130,10 +130,12 @@ module kdh_wbank #(
       .rdata     (rd_out)
     );
 
+    // The read data has no reset, so the gate stays closed during a reset
+    // and its enable comes straight from a register.
     kdh_clock_gate u_gate_read (
       .clk         (clk),
-      .enable      (read2),
-      .reset       (core_rst),
+      .enable      (read_data_enable),
+      .reset       (1'b0),
       .test_enable (scan_en),
       .gated_clk   (clk_read)
     );
@@ -160,15 +162,19 @@ module kdh_wbank #(
     logic         we;
     logic [5:0]   addr;
     logic [255:0] rd_out;
+    logic         read_data_enable;
     logic         clk_read;
 
+    // read_data_enable is a copy of pair_valid2 beside this pair's gate
     always_ff @(posedge clk) begin
       if (core_rst) begin
-        ce <= 1'b0;
-        we <= 1'b0;
+        ce               <= 1'b0;
+        we               <= 1'b0;
+        read_data_enable <= 1'b0;
       end else begin
-        ce <= pair_read || (wr_valid && !wr_line[8]);
-        we <= wr_valid && !wr_line[8];
+        ce               <= pair_read || (wr_valid && !wr_line[8]);
+        we               <= wr_valid && !wr_line[8];
+        read_data_enable <= pair_valid1;
       end
     end
 
@@ -188,8 +194,8 @@ module kdh_wbank #(
 
     kdh_clock_gate u_gate_read (
       .clk         (clk),
-      .enable      (pair_valid2),
-      .reset       (core_rst),
+      .enable      (read_data_enable),
+      .reset       (1'b0),
       .test_enable (scan_en),
       .gated_clk   (clk_read)
     );
