@@ -17,7 +17,23 @@ module kdh_sync (
     stage2 <= stage1;
   end
 
-  // Scan drives the reset straight from the port
-  assign q = scan_mode ? d : stage2;
+  // Scan drives the reset straight from the port. The bypass is built from
+  // kit cells that synthesis and layout keep as they are: merged into the
+  // reset logic, the port would reach every reset register past the case
+  // analysis on scan_mode.
+  logic scan_mode_n;
+
+  INVx1_ASAP7_75t_R u_bypass_select (
+    .A (scan_mode),
+    .Y (scan_mode_n)
+  );
+
+  AO22x1_ASAP7_75t_R u_bypass (
+    .A1 (d),
+    .A2 (scan_mode),
+    .B1 (stage2),
+    .B2 (scan_mode_n),
+    .Y  (q)
+  );
 
 endmodule
