@@ -103,7 +103,9 @@ The slave handles one access at a time. A write needs both its address and
 its data; the two may arrive in either order or together. When a write and a
 read are both pending, the write is served first. ``cfg_bvalid`` or
 ``cfg_rvalid`` stays high until the master takes the response, and no new
-access is accepted before then.
+access is accepted before then. Address bits 1 and 0 are ignored, so an
+access always reaches the whole 32-bit word at the address with those bits
+cleared.
 
 2.5 Scan (north edge)
 ---------------------

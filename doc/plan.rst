@@ -133,24 +133,41 @@ Phase                    Cycles   Operand A              Operand B
 Depthwise, 2 halves      18       Feature slice, line    Depthwise weight,
                                   buffer (rows y-2, y-1) 64x256 pair
                                   or window (row y)
-Gap before pass 0        3
+Gap before pass 0        4
 Pointwise, 2 passes      256      ``d[j]`` from the      Pointwise weight
                                   broadcast file
 Head half 0, 4 logits    4        Lane's own ``p[i]``    Head weight, 64x256
                                                          pair
-Gap before head half 1   3
+Gap before head half 1   4
 Head half 1, 4 logits    4        Lane's own ``p[i+64]`` Head weight, 64x256
                                                          pair
-Spare for pass changes   4
+Spare for pass changes   2
 Planned total            292      300 required
-Measured                 Not run  Bench run
+Measured                 289.44   Bench run
                                   ``+test=workload``
 ======================== ======== ====================== ====================
 
-The first gap lets the three requantizer stages write the depthwise results
-into the broadcast file before pass 0 reads them. An assertion in the lane
-array checks that no entry of the file is read before its write for the
-current position. The second gap waits for the requantized outputs of pass 1.
+The first gap lets the requantizer write the depthwise results into the
+broadcast file before pass 0 reads them. An assertion in the lane array checks
+that no entry of the file is read before its write for the current position.
+The second gap waits for the requantized outputs of pass 1. Four cycles is the
+least that the requantizer latency allows for either gap.
+
+The lanes requantize digit-serially, because a lane takes a new sum only four
+times a position (two depthwise halves, at least nine cycles apart, and two
+pointwise passes). At the edge where the accumulator takes the last sum of a
+pass, the requantizer's operand register takes the same adder output, and the
+accumulator is free for the next pass. The multiplier then enters in four
+radix-4 digits, most significant first, one a cycle, each recoded in the cycle
+before its use. Its multiple of the operand, or the complement of that
+multiple with a carry in, is added to four times the partial product in a
+single 31-bit adder. In the first cycle the unsigned top bit of the multiplier
+takes the place of the partial product. The arithmetic shift follows into the
+full-width register ``rq_shifted``, and the last stage holds only the
+saturation into ``result``. A sum reaches ``result`` six cycles after the
+accumulator takes it, and the broadcast file one cycle later. This form
+replaced a one-cycle five-row multiplier with a sum and carry register pair,
+and took 22,900 cells off the design (section 8).
 
 The multiplier reduces its partial products to carry-save form in a register.
 The accumulate stage adds that pair with one 3:2 row and a 24-bit adder. The
@@ -164,8 +181,7 @@ At 292 cycles the 76,800 centres of a frame take 22.4 million cycles, or 15.3
 ms at 1.47 GHz, which is 65 frames/s. The required 300 cycles give 63.8
 frames/s. In a continuous stream the padding row of a frame is computed while
 the first row of the next frame enters, and adds no time. The schedule without
-the spare cycles is 288, the figure that the functional specification states
-for the steady state.
+the spare cycles is 290.
 
 3.2 Operand latency
 -------------------
@@ -339,7 +355,9 @@ shift    Both 10 ns (100 MHz)           1          1          4 ns in and out
 ======== ============================== ========== ========== ================
 
 Full scan uses 16 chains on ``scan_in[15:0]`` and ``scan_out[15:0]``, stitched
-by location after the first global placement. The registers on ``lite_clk``
+by location once the clock tree is built. Each chain walks the leaves of the
+tree in snake order and takes every register of a leaf in one run, so that
+only the steps between leaves need hold margin. The registers on ``lite_clk``
 form chain 15 alone, because in shift mode the SoC drives ``lite_clk`` from
 the test clock with its divider bypassed. Chains 0 to 14 hold the core
 registers, balanced in length. ``scan_en`` opens all clock gates.
@@ -560,13 +578,22 @@ uncertainty, 58 ps, against about 40 ps of clock-to-output from a register on
 the same clock. There are 5,442 such inputs, the address, data, write and chip
 enable of 34 macros of 256x128 (138 each), 2 of 64x256 (264 each) and 3 of
 256x64 (74 each), with the write masks tied. The SRAM clock pins hang on the
-register tree, and the registers in each channel that drive macro inputs take
-a leaf that arrives about 25 ps after the macro's clock pin at FF, which gives
-about 65 ps. Stock repair would otherwise add 11,000 to 16,000 buffers.
+register tree: the tree is built with each macro as a sink beside the
+registers of its channel, and the macro's clock pin then moves from its leaf
+to the input of that leaf's buffer. The macro is therefore clocked one tree
+stage, about 15 to 25 ps at FF, before the registers that drive its inputs.
+Stock repair would otherwise add 11,000 to 16,000 buffers.
 
 Clock roots. The two trees share no cell. A ``lite_clk`` tree matched at SS
 alone can arrive 20 to 30 ps early at FF and fail hold on the crossing bits.
 The roots are therefore balanced at the crossing registers at both corners.
+The ``lite_clk`` tree holds about 130 registers and comes out some 370 ps
+shorter than the core tree, so buffers of the core tree's cell family are put
+one at a time at its root until its mean latency at the crossing registers is
+within half a buffer delay of the core tree's at SS. Built from the same cells,
+the two agree at FF as well. The figure is the difference of the two mean
+latencies at the crossing registers; the skew between single pairs, which
+also holds the skew inside the core tree, is judged by sign-off's hold check.
 
 9 Late change readiness
 =======================

@@ -37,9 +37,9 @@ export SDC_FILE            = $(KDH_SDC)
 # Floorplan
 # ------------------------------------------------------------------------------
 
-# Outline, 2:1, printed by scripts/size_outline.py (918 rows, 9180 sites).
-export DIE_AREA         = 0 0 495.72 247.86
-export CORE_AREA        = 0 0 495.72 247.86
+# Outline, 2:1, printed by scripts/size_outline.py (898 rows, 8980 sites).
+export DIE_AREA         = 0 0 484.92 242.46
+export CORE_AREA        = 0 0 484.92 242.46
 
 export FOOTPRINT_TCL        = $(KDH_FLOW_DIR)/pins.tcl
 export FASTROUTE_TCL        = $(KDH_FLOW_DIR)/m7_reserve.tcl
@@ -72,3 +72,37 @@ export GPL_TIMING_DRIVEN    = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_RESIZE_TCL        = $(KDH_FLOW_DIR)/place_repair.tcl
 export POST_DETAIL_PLACE_TCL  = $(KDH_FLOW_DIR)/place_export.tcl
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+# The tree's own repair is replaced by the one in POST_CTS_TCL, which first
+# hangs the SRAM clock pins on the tree and sources the SDC again.
+export PRE_CTS_TCL             = $(KDH_FLOW_DIR)/cts_prepare.tcl
+export POST_CTS_TCL            = $(KDH_FLOW_DIR)/cts_finish.tcl
+export SKIP_CTS_REPAIR_TIMING  = 1
+
+# The scan chains are stitched on the built tree, by leaf and location, in
+# POST_CTS_TCL, and their chain file goes with the reports.
+export KDH_SCAN_REPORT         = $(REPORTS_DIR)
+
+# Repair margins in ps, for the difference between the flow's parasitics and
+# the sign-off extraction. A larger hold margin pads every short path that
+# meets hold narrowly, which cost 16,000 buffers at 10 ps.
+export SETUP_SLACK_MARGIN      = 5
+export HOLD_SLACK_MARGIN       = 5
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+# Layer capacities and the M7 blockages are set again before global routing.
+export PRE_GLOBAL_ROUTE_TCL    = $(KDH_FLOW_DIR)/m7_reserve.tcl
+export SKIP_REPORT_METRICS     = 1
+
+# ------------------------------------------------------------------------------
+# Final report
+# ------------------------------------------------------------------------------
+
+export POST_FINAL_REPORT_TCL   = $(KDH_FLOW_DIR)/final_export.tcl

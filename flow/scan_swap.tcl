@@ -49,3 +49,11 @@ puts "Scan swap: $swapped flip-flops now scan flip-flops"
 foreach master [lsort -unique $kept] {
   puts "Scan swap: kept [llength [lsearch -all $kept $master]] of $master (no scan twin)"
 }
+
+# The reset synchronizers' scan bypass keeps its cells, so that case analysis
+# on scan_mode still cuts the reset ports from the reset logic.
+foreach inst [$block getInsts] {
+  if {[string match *u_bypass* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}

@@ -19,6 +19,8 @@ ROOT = Path(__file__).resolve().parent.parent
 LOG_DIR = ROOT / "build" / "ci"
 PENDING = ROOT / "signoff" / "pending"
 PLACE_SUMMARY = ROOT / "build" / "kdh" / "reports" / "place_summary.rpt"
+FINAL_SUMMARY = ROOT / "build" / "kdh" / "reports" / "final_summary.rpt"
+ROUTE_DRC = ROOT / "build" / "kdh" / "reports" / "route_drc.rpt"
 VERDICTS = ("SIGNOFF PARTIAL", "SIGNOFF OPEN", "SIGNOFF PASS")
 
 MINUTE = 60
@@ -177,22 +179,65 @@ def cases(log, timeout):
         return f"{len(new)} case files as committed"
 
 
-def placed_slack(log, timeout):
-    log.write(f"reading {PLACE_SUMMARY}\n")
-    if not PLACE_SUMMARY.exists():
-        raise StepFailed(f"{PLACE_SUMMARY.relative_to(ROOT)} missing")
-    match = re.search(r"^Setup WNS, slow \(ps\)\s+(-?[\d.]+)\s*$",
-                      PLACE_SUMMARY.read_text(), re.MULTILINE)
+def own_make(key, target):
+    """A make target of an own check; a miss is expected only under its row."""
+    def step(log, timeout):
+        status, output = run(f"make --no-print-directory {target}", log, timeout)
+        rows = own_rows(key)
+        lines = [line for line in output.strip().splitlines() if line.strip()]
+        last = lines[-1].strip() if lines else "no output"
+        if status == 0:
+            return f"note: signoff/pending row '{key}' covers nothing" if rows else last
+        if rows:
+            return f"expected miss: {key}  {rows[0]}"
+        raise StepFailed(f"exit {status}: {last}")
+    return step
+
+
+def summary_figure(path, label):
+    match = re.search(rf"^{re.escape(label)}\s+(-?[\d.]+)", path.read_text(), re.MULTILINE)
     if not match:
-        raise StepFailed("no setup WNS in the place summary")
-    wns = float(match.group(1))
-    log.write(f"setup WNS {wns} ps\n")
-    if wns >= 0:
-        return f"WNS {wns} ps"
-    rows = own_rows("placed_setup")
+        raise StepFailed(f"no '{label}' in {path.relative_to(ROOT)}")
+    return float(match.group(1))
+
+
+def final_slack(log, timeout):
+    """Setup at SS and hold at both corners of the routed layout."""
+    log.write(f"reading {FINAL_SUMMARY}\n")
+    if not FINAL_SUMMARY.exists():
+        raise StepFailed(f"{FINAL_SUMMARY.relative_to(ROOT)} missing")
+    figures = {
+        "final_setup": summary_figure(FINAL_SUMMARY, "Setup WNS, slow (ps)"),
+        "final_hold": min(summary_figure(FINAL_SUMMARY, "Hold WNS, slow (ps)"),
+                          summary_figure(FINAL_SUMMARY, "Hold WNS, fast (ps)")),
+    }
+    notes = []
+    for key, value in figures.items():
+        log.write(f"{key} {value} ps\n")
+        rows = own_rows(key)
+        if value >= 0:
+            if rows:
+                notes.append(f"note: signoff/pending row '{key}' covers nothing")
+            continue
+        if not rows:
+            raise StepFailed(f"{key} {value} ps, not listed in signoff/pending")
+        notes.append(f"expected miss: {key} {value} ps")
+    return "; ".join(notes) or "setup and hold met"
+
+
+def route_drc(log, timeout):
+    """Violations the router left, from its last report."""
+    log.write(f"reading {ROUTE_DRC}\n")
+    if not ROUTE_DRC.exists():
+        raise StepFailed(f"{ROUTE_DRC.relative_to(ROOT)} missing")
+    count = len(re.findall(r"^\s*violation type:", ROUTE_DRC.read_text(), re.MULTILINE))
+    log.write(f"{count} violations\n")
+    if count == 0:
+        return "no router DRC violations"
+    rows = own_rows("route_drc")
     if rows:
-        return f"WNS {wns} ps, expected miss: placed_setup  {rows[0]}"
-    raise StepFailed(f"WNS {wns} ps")
+        return f"expected miss: {count} violations  {rows[0]}"
+    raise StepFailed(f"{count} router DRC violations")
 
 
 def equiv_command():
@@ -209,20 +254,31 @@ def equiv_command():
 STEPS = [
     ("model", 10, plain("python3 -m pytest -q tests/test_model.py")),
     ("cases", 10, cases),
-    ("function", 60, signoff("signoff run signoff/kdh.toml --only lock,design,bench,mutants "
-                             "--out build/signoff/ci-function")),
-    ("flow", 60, plain("make place")),
+    ("function", 60, signoff("signoff run signoff/kdh.toml --only lock,design,bench,mutants,coverage "
+                             "-j 4 --out build/signoff/ci-function")),
+    ("flow", 90, plain("make gds")),
     ("early", 10, signoff("signoff run signoff/kdh.toml --early build/kdh/placed.def "
                           "--out build/signoff/ci-early")),
-    ("equiv", 30, plain(equiv_command())),
+    ("route_drc", 5, route_drc),
+    ("final_slack", 5, final_slack),
+    ("equiv", 30, plain(equiv_command() + " EQUIV_NETLIST=build/kdh/final.v")),
     ("utilization", 10, check_script("scripts/check_utilization.py", "build/kdh/floorplan.def")),
-    ("slvt", 10, check_script("scripts/check_slvt.py", "build/kdh/placed.def")),
-    ("m7", 10, check_script("scripts/check_m7_tracks.py", "build/kdh/placed.def")),
+    ("slvt", 10, check_script("scripts/check_slvt.py", "build/kdh/final.def")),
+    ("m7", 10, check_script("scripts/check_m7_tracks.py", "build/kdh/final.def")),
     ("floorplan", 10, check_script("scripts/check_floorplan.py",
-                                   "--placed build/kdh/placed.def --floorplan build/kdh/floorplan.def")),
-    ("placed_slack", 10, placed_slack),
+                                   "--placed build/kdh/final.def --floorplan build/kdh/floorplan.def")),
+    ("scan_shift", 15, own_make("scan_shift", "scan-shift NETLIST=build/kdh/final.v")),
+    ("xprop", 10, own_make("xprop", "xprop")),
+    ("operand_latency", 10, own_make("operand_latency", "check-operand-latency")),
+    ("requant_slack", 10, own_make("requant_slack", "check-requant-slack")),
+    ("hold_buffers", 15, own_make("hold_buffers", "check-hold-buffers")),
+    ("clock_balance", 15, own_make("clock_balance", "check-clock-balance")),
 ]
-NAMES = [name for name, _, _ in STEPS]
+
+# make signoff runs the whole sign-off in place of the function step, and
+# records its figures.
+WHOLE_SIGNOFF = ("signoff", 240, signoff("signoff run signoff/kdh.toml -j 4 --record"))
+NAMES = [name for name, _, _ in STEPS] + [WHOLE_SIGNOFF[0]]
 AFTER_FLOW = NAMES[NAMES.index("flow") + 1:]
 
 
@@ -248,24 +304,30 @@ def main():
     parser.add_argument("--timeout", type=timeout_override, action="append", default=[],
                         metavar="STEP=SECONDS", help="another time-out for a step")
     parser.add_argument("--list", action="store_true", help="print the steps and stop")
+    parser.add_argument("--signoff", action="store_true",
+                        help="run the whole sign-off in place of the function step")
     args = parser.parse_args()
 
-    limits = {name: minutes * MINUTE for name, minutes, _ in STEPS}
+    steps = STEPS
+    if args.signoff:
+        steps = [WHOLE_SIGNOFF if name == "function" else step
+                 for step in STEPS for name in [step[0]] if name != "early"]
+    limits = {name: minutes * MINUTE for name, minutes, _ in steps + [WHOLE_SIGNOFF]}
     limits.update(dict(args.timeout))
     if args.list:
-        for name in NAMES:
-            print(f"{name:<13} {limits[name]:>5} s")
+        for name, _, _ in steps:
+            print(f"{name:<16} {limits[name]:>5} s")
         return 0
 
     LOG_DIR.mkdir(parents=True, exist_ok=True)
-    chosen = [name for name in (args.only or NAMES) if name not in args.skip]
+    chosen = [name for name in (args.only or [step[0] for step in steps]) if name not in args.skip]
     passed = failed = skipped = 0
     flow_failed = False
 
-    for name, _, action in STEPS:
+    for name, _, action in steps:
         if name not in chosen:
             skipped += 1
-            print(f"SKIP  {name:<13}", flush=True)
+            print(f"SKIP  {name:<16}", flush=True)
             continue
 
         start = time.monotonic()
@@ -291,7 +353,7 @@ def main():
             failed += 1
             flow_failed = flow_failed or name == "flow"
         suffix = f"  {detail}" if detail else ""
-        print(f"{result}  {name:<13} {seconds:7.1f} s{suffix}", flush=True)
+        print(f"{result}  {name:<16} {seconds:7.1f} s{suffix}", flush=True)
 
     closing = f"{passed} passed, {failed} failed"
     if skipped:

@@ -63,11 +63,10 @@ from   = ["lite_rst_n"]
 modes  = ["func"]
 reason = "register-port reset, asynchronous at the port, synchronized by u_rst_lite"
 
-[[crossing]]
-scheme = "other"
-from   = ["rst_n", "lite_rst_n"]
-modes  = ["shift"]
-reason = "scan_mode bypasses both synchronizers and the tester drives the resets as inputs timed against the test clock"
+[[allow]]
+what   = "unread_input"
+names  = ["feat_tlast", "cfg_wstrb", "cfg_awaddr[0]", "cfg_awaddr[1]", "cfg_araddr[0]", "cfg_araddr[1]"]
+reason = "the interface specification leaves them unused: rows are counted from FRAME_SIZE, every write writes all four bytes, and address bits 1 and 0 are ignored"
 
 [[inserted]]
 hold   = { scan_en = 0, scan_mode = 0 }
