@@ -26,7 +26,7 @@ EQUIV_GOLDEN_X   ?= dont_care
 EQUIV_LIB_DIR    := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 EQUIV_MACROS     := fakeram_256x128 fakeram7_64x256 fakeram_256x64
 EQUIV_MACRO_LIBS := $(foreach macro,$(EQUIV_MACROS),$(EQUIV_LIB_DIR)/$(macro).lib)
-EQUIV_CELL_LIBS  := $(foreach vt,LVT RVT,$(EQUIV_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+EQUIV_CELL_LIBS  := $(foreach vt,LVT RVT SLVT,$(EQUIV_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
                       $(foreach group,AO INVBUF OA SIMPLE,$(wildcard $(EQUIV_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib.gz)))
 
 empty            :=
@@ -60,7 +60,7 @@ $(EQUIV_IN)/synth.v: $(EQUIV_IN)/synth.tcl $(RTL_FILES) $(KDH_SDC)
 $(EQUIV_IN)/ref.v: $(RTL_FILES)
 	mkdir -p $(EQUIV_IN)
 	$(SYNTHESIS) ref --top kdh $(addprefix --lib ,$(EQUIV_CELL_LIBS) $(EQUIV_MACRO_LIBS)) \
-	  $(addprefix --blackbox ,$(EQUIV_MACROS)) \
+	  $(addprefix --blackbox ,$(EQUIV_MACROS)) --remove-port scan_out \
 	  --findings $(EQUIV_IN)/ref.findings -o $@ $(abspath $(RTL_FILES)) \
 	  > $(EQUIV_DIR)/ref.log 2>&1 || { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }
 
@@ -69,7 +69,8 @@ $(EQUIV_IN)/ref.v: $(RTL_FILES)
 # ------------------------------------------------------------------------------
 
 # Two clocks need control_rule off, so glitches and crossings go unchecked.
-# Scan is held off, and scan_out is tied low in both designs.
+# Scan is held off. The RTL ties scan_out low and the layout drives it from
+# the chains, so the port is taken off the reference and off the netlist.
 define EQUIV_JOB
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
@@ -98,9 +99,9 @@ endef
 # The netlist under check is never rebuilt here, so a stale one fails.
 equiv: $(EQUIV_IN)/synth.v $(EQUIV_IN)/ref.v
 	test -f $(EQUIV_NETLIST) || { echo "equiv: $(EQUIV_NETLIST) is missing"; exit 1; }
-	cp $(EQUIV_NETLIST) $(EQUIV_IN)/netlist.v
+	python3 scripts/drop_port.py scan_out $(EQUIV_NETLIST) $(EQUIV_IN)/netlist.v
 	$(file > $(EQUIV_DIR)/kdh.yaml,$(EQUIV_JOB))
-	@if cmp -s $(EQUIV_IN)/synth.v $(EQUIV_IN)/netlist.v; then \
+	@if cmp -s $(EQUIV_IN)/synth.v $(EQUIV_NETLIST); then \
 	  echo "equiv: $(EQUIV_NETLIST) is the netlist of the stage run"; \
 	else \
 	  echo "equiv: $(EQUIV_NETLIST) differs from the netlist of the stage run"; \

@@ -47,6 +47,9 @@ link_design
 # Clock gates stay as instantiated, also one whose enable is constant.
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 
+# The reset synchronizers' scan bypass stays as instantiated.
+set_dont_touch [get_cells -hierarchical *u_bypass*]
+
 # The SDC sources the sign-off helper for its port budgets.
 read_sdc -read_dir /opt/signoff $sdc
 

@@ -1,0 +1,71 @@
+# ==============================================================================
+# checks.mk    Operand latency, requantizer slack, hold buffer, clock checks
+# ==============================================================================
+
+export FLOW_HOME ?= /opt/orfs/flow
+
+CHECK_LAYOUT     = /usr/local/bin/laypnr -exit -no_init
+CHECK_PYTHON    ?= python3
+KDH_BUILD       ?= build/kdh
+CHECKS_DIR      ?= $(KDH_BUILD)/checks
+
+# ------------------------------------------------------------------------------
+# Inputs
+# ------------------------------------------------------------------------------
+
+OPERAND_NETLIST ?= $(KDH_BUILD)/final.v
+
+REQUANT_DB      ?= $(KDH_BUILD)/final.odb
+REQUANT_SDC     ?= $(KDH_BUILD)/final.sdc
+REQUANT_SPEF    ?= $(KDH_BUILD)/final.spef
+REQUANT_TREE    ?= 1
+
+HOLD_DBS        ?= $(KDH_BUILD)/cts.odb $(KDH_BUILD)/final.odb
+HOLD_BUDGET     ?= 1
+
+BALANCE_DB      ?= $(KDH_BUILD)/final.odb
+BALANCE_SDC     ?= constraints/kdh_func.sdc
+BALANCE_SPEF_SS ?= $(KDH_BUILD)/final.spef
+BALANCE_SPEF_FF ?= $(KDH_BUILD)/final.spef
+BALANCE_LIMIT   ?= 10
+
+# ------------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------------
+
+.PHONY: checks check-operand-latency check-requant-slack check-hold-buffers check-clock-balance
+
+checks: check-operand-latency check-requant-slack check-hold-buffers check-clock-balance
+
+check-operand-latency:
+	$(CHECK_PYTHON) scripts/check_operand_latency.py $(OPERAND_NETLIST)
+
+check-requant-slack:
+	mkdir -p $(CHECKS_DIR)
+	CHECK_DB=$(REQUANT_DB) CHECK_SDC=$(REQUANT_SDC) CHECK_SPEF=$(REQUANT_SPEF) CHECK_CLOCK_TREE=$(REQUANT_TREE) \
+	  $(CHECK_LAYOUT) scripts/check_requant_slack.tcl > $(CHECKS_DIR)/requant_slack.rpt 2>&1 \
+	  || { tail -5 $(CHECKS_DIR)/requant_slack.rpt; exit 1; }
+	$(CHECK_PYTHON) scripts/check_requant_slack.py $(CHECKS_DIR)/requant_slack.rpt
+
+# Each layout is written out as Verilog, which the count reads
+check-hold-buffers:
+	mkdir -p $(CHECKS_DIR)/hold
+	for database in $(HOLD_DBS); do \
+	  CHECK_DB=$$database CHECK_VERILOG=$(CHECKS_DIR)/hold/$$(basename $$database .odb).v \
+	    $(CHECK_LAYOUT) scripts/check_hold_buffers.tcl > $(CHECKS_DIR)/hold/$$(basename $$database .odb).log 2>&1 \
+	    || { tail -5 $(CHECKS_DIR)/hold/$$(basename $$database .odb).log; exit 1; }; \
+	done
+	$(CHECK_PYTHON) scripts/check_hold_buffers.py --budget $(HOLD_BUDGET) \
+	  $(foreach database,$(HOLD_DBS),$(CHECKS_DIR)/hold/$(basename $(notdir $(database))).v)
+
+# One corner a session: with both loaded the latencies mix
+check-clock-balance:
+	mkdir -p $(CHECKS_DIR)
+	CHECK_DB=$(BALANCE_DB) CHECK_SDC=$(BALANCE_SDC) CHECK_SPEF=$(BALANCE_SPEF_SS) CHECK_CORNER=SS \
+	  $(CHECK_LAYOUT) scripts/check_clock_balance.tcl > $(CHECKS_DIR)/clock_balance_ss.rpt 2>&1 \
+	  || { tail -5 $(CHECKS_DIR)/clock_balance_ss.rpt; exit 1; }
+	CHECK_DB=$(BALANCE_DB) CHECK_SDC=$(BALANCE_SDC) CHECK_SPEF=$(BALANCE_SPEF_FF) CHECK_CORNER=FF \
+	  $(CHECK_LAYOUT) scripts/check_clock_balance.tcl > $(CHECKS_DIR)/clock_balance_ff.rpt 2>&1 \
+	  || { tail -5 $(CHECKS_DIR)/clock_balance_ff.rpt; exit 1; }
+	$(CHECK_PYTHON) scripts/check_clock_balance.py --limit $(BALANCE_LIMIT) \
+	  $(CHECKS_DIR)/clock_balance_ss.rpt $(CHECKS_DIR)/clock_balance_ff.rpt
