@@ -142,12 +142,77 @@ C4  The plan did not say      minor    Equal neighbours are   ``+test=peaks``
                                        every centre.
 === ========================= ======== ====================== ================
 
+The changes to the lane requantizer, the scan stitching, the SRAM clocking,
+the ``lite_clk`` balance and the clock-gate enables were reviewed in the same
+way, from the requirements and the plan alone. The findings are listed below.
+
+=== ========================= ======== ====================== ================
+ID  Failing case              Severity Fix                    Covered by
+=== ========================= ======== ====================== ================
+N1  The core tree is partly   serious  The balance is judged  Clock-balance
+    wire, whose delay does             at both corners on the script at SS and
+    not scale with the                 final layout, and the  FF; sign-off
+    corner. A lite tree                crossing bits get hold hold at FF
+    padded with cells to               repair. Run 004 came
+    match at SS arrives                within 6.7 ps at SS
+    early at FF by 11 to 36            and 3.8 ps at FF.
+    ps for 20 to 60 ps of
+    wire, and half a buffer
+    of stop tolerance can
+    leave 16 to 30 ps at SS.
+N2  The mean gap can be 0     minor    Not changed: the       Clock-balance
+    while single crossing              figure is the tree     script (prints
+    pairs differ by the core           gap, the script prints the worst pair),
+    tree's own skew, so hold           the worst pair beside  sign-off hold
+    on the crossing bits               it, and hold on the
+    then rests on repair.              crossing bits is
+                                       repaired and judged by
+                                       sign-off.
+N3  A registered enable of    serious  No gate over registers Plan section
+    a gate whose registers             with a reset takes a   5.2; bench runs
+    have a reset would pass            registered enable      ``core_reset``,
+    one edge after reset               (plan section 5.2);    ``both_resets``
+    ends and load a counter            the gates that take
+    or toggle with its                 one all cover
+    functional input.                  registers without a
+                                       reset.
+N4  Many macro inputs are     minor    Budget kept, measured; Hold-buffer
+    driven from registers on           drivers on other       script on the
+    other leaves than the              leaves may need two or clock-tree and
+    macro's, so one tree               three buffers, and the final layouts
+    stage of lead leaves two           script reports every
+    or three hold buffers on           input.
+    those inputs.
+N5  Round half to even needs  minor    Plan section 9 adds    ECO sign-off
+    guard and sticky bits,             the 128 flip-flops,
+    which the shifted value            their scan stitching
+    alone does not keep,               and the pointwise
+    and the shared                     enable of the round.
+    requantizer must not
+    round depthwise results.
+N6  A 24-bit sum times 255    minor    Plan section 3.1       Lane assertion
+    does not fit in 31 bits.           states the bound of    in every bench
+                                       2^21 on reachable      run
+                                       sums, which fits, and
+                                       an assertion checks it.
+N7  A bench figure of 289.44  minor    Plan section 3.1       ``+test=workload``
+    is below the 290-cycle             explains it: the
+    schedule.                          window lets the last
+                                       positions enter two
+                                       positions early.
+=== ========================= ======== ====================== ================
+
 2 Checked without a fault
 =========================
 
 The following were recomputed from the plan and found to close:
 
 - the schedule of 292 cycles against the required 300
+- the requantizer gaps of four cycles, exactly enough for its latency, and
+  its occupancy at sums nine or more cycles apart
+- round half to even in the saturation stage with no added stage
+- setup into the macros and from them to the read-data registers with the
+  macro clocked one tree stage early
 - the capacities of the line buffer, descriptor buffer, pointwise weights and
   the 64x256 pair, and the port use of the single-ported macros
 - the five-cycle path of each operand source

@@ -181,7 +181,15 @@ At 292 cycles the 76,800 centres of a frame take 22.4 million cycles, or 15.3
 ms at 1.47 GHz, which is 65 frames/s. The required 300 cycles give 63.8
 frames/s. In a continuous stream the padding row of a frame is computed while
 the first row of the next frame enters, and adds no time. The schedule without
-the spare cycles is 290.
+the spare cycles is 290. The bench figure is the input rate from the first
+position of row 1 to the last input position of the frame. The three-slot
+window lets the last positions enter about two positions ahead of the lanes,
+so the figure reads about 0.6 cycles below the schedule length.
+
+The requantizer's 31-bit product register holds every product that the
+layers can give: a sum of 128 products of two INT8 values is at most 2^21 in
+magnitude (9 taps give far less), and 2^21 x 255 is below 2^29. An assertion
+in the lane checks the bound on every sum that enters the requantizer.
 
 3.2 Operand latency
 -------------------
@@ -334,9 +342,12 @@ lite_rst_n   lite_clk   u_rst_lite     ``lite_rst``
 
 The minimum lengths, and what a reset of one domain alone does, are given in
 the interface specification, section 6. The path from each reset port to its
-synchronizer is constrained to one core period (0.68 ns). A clock gate opens
-while its domain is in reset, and the synchronous reset reaches the registers
-behind it. Both ends of each handshake between the domains are cleared while
+synchronizer is constrained to one core period (0.68 ns). A clock gate over
+registers with a synchronous reset opens while its domain is in reset, so
+that the reset reaches them. A gate over registers without a reset stays
+closed in reset, and its enable is either its plain enable or a register
+next to the gate that equals it cycle for cycle; no gate over registers with
+a reset takes a registered enable. Both ends of each handshake between the domains are cleared while
 either domain is in reset. Each domain reads the other's synchronized reset
 directly, which is safe because the clocks are synchronous, and a request is
 taken only when both domains are out of reset.
@@ -608,6 +619,14 @@ slack at SS for the guard and sticky bits. The last stage holds only the
 saturation, with at least 250 ps of setup slack at SS for the round decision,
 the 8-bit increment and the saturation of 127 plus one. The 64 requantizers
 stand at the lane outputs beside the pointwise weight macros, and placement
-leaves at least 25% free area around them. The requantizer slack script
+leaves at least 25% free area around them.
+
+Rounding needs more than the shifted value: the guard bit and the sticky bit
+(any bit below the guard) of the shift are registered beside ``rq_shifted``,
+two flip-flops a lane and 128 in all, and the ECO stitches them into chains 0
+to 14 and runs the scan shift simulation on its netlist. The requantizer
+serves both layers while only the pointwise layer rounds, so the round is
+enabled by the pointwise flag that already steers the result to the lane's
+own register rather than to the broadcast file. The requantizer slack script
 reports both slacks at each layout, and the floorplan check reports the free
 area.

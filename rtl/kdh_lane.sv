@@ -207,6 +207,15 @@ module kdh_lane #(
     rq_acc <= acc_next[22:0];
   end
 
+`ifndef SYNTHESIS
+  // A sum of 128 products of two INT8 values is at most 2^21 in magnitude,
+  // which keeps every product of the requantizer inside 31 bits.
+  always_ff @(posedge clk_rq_acc) begin
+    sum_bound: assert ($signed(acc_next) <= 24'sd2097152 && $signed(acc_next) >= -24'sd2097152)
+      else $error("requantizer sum %0d outside +/-2^21", $signed(acc_next));
+  end
+`endif
+
   // Radix-4 digits of the multiplier, most significant first, recoded one
   // cycle ahead. Each lane registers its own first-cycle flags, so that their
   // fan-out stays off the multiplier path.
