@@ -43,6 +43,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
          WORK_HOME=$(ORFS_WORK) \
          KDH_NETLIST=$(abspath $(KDH_NETLIST)) KDH_SDC=$(abspath $(KDH_SDC)) \
          KDH_MARGINS=$(abspath $(KDH_MARGINS)) \
+         POST_DETAIL_ROUTE_TCL=$(abspath tools/route_repair.tcl) \
          DONT_USE_CELLS='$(ORFS_DONT_USE)' \
          -o $(ORFS_RESULTS)/1_2_yosys.v -o $(ORFS_RESULTS)/1_2_yosys.sdc
 
