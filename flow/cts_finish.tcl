@@ -21,6 +21,63 @@ proc kdh_driver {net} {
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
 # ------------------------------------------------------------------------------
+# Port buffers
+# ------------------------------------------------------------------------------
+
+# The flow buffers the ports at the floorplan, before the chains exist and
+# past the resets, so the scan outputs and the reset inputs get their buffer
+# here. A buffer stands between the port and everything behind it.
+proc kdh_port_buffer {bterm} {
+  set block [ord::get_db_block]
+  set name  [regsub -all {[\[\]]} [$bterm getName] _]
+  set inner [$bterm getNet]
+  set outer [odb::dbNet_create $block "port_${name}"]
+  set cell  [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] "port_buffer_${name}"]
+  $bterm disconnect
+  $bterm connect $outer
+  if {[$bterm getIoType] eq "INPUT"} {
+    [$cell findITerm A] connect $outer
+    [$cell findITerm Y] connect $inner
+  } else {
+    [$cell findITerm A] connect $inner
+    [$cell findITerm Y] connect $outer
+  }
+  set box [$bterm getBBox]
+  $cell setLocation [$box xMin] [$box yMin]
+  $cell setPlacementStatus PLACED
+  return $cell
+}
+
+foreach bterm [$block getBTerms] {
+  if {[regexp {^(scan_out\[\d+\]|rst_n|lite_rst_n)$} [$bterm getName]]} {
+    set buffered 1
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set buffered 0
+      }
+    }
+    if {!$buffered} {
+      kdh_port_buffer $bterm
+      puts "Port buffer on [$bterm getName]"
+    }
+  }
+}
+
+# In shift mode the resets are inputs timed against the test clock, with no
+# synchronizer in the way, and reach the synchronizers' first stage with
+# about 75 ps too little hold at SS. The functional constraints give them no
+# hold check, so the repair below never sees it: a chain of buffers in front
+# of each first stage gives the delay.
+foreach name {u_rst_core.stage1 u_rst_lite.stage1} {
+  set pin [get_pins -of_objects [get_cells ${name}*] -filter "name == D"]
+  for {set step 0} {$step < 6} {incr step} {
+    set delay [insert_buffer -load_pins $pin -buffer_cell BUFx2_ASAP7_75t_R \
+                 -buffer_name reset_hold -net_name reset_hold]
+    set_dont_touch $delay
+  }
+}
+
+# ------------------------------------------------------------------------------
 # Constraints with the tree
 # ------------------------------------------------------------------------------
 
@@ -41,6 +98,7 @@ estimate_parasitics -placement
 # the registers around it, which is the hold margin that the macro inputs
 # need beyond their clock-to-output.
 set root_net [[$block findBTerm clk] getNet]
+set lifted   {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
@@ -53,7 +111,19 @@ foreach inst [$block getInsts] {
   set parent [[$leaf findITerm A] getNet]
   $pin disconnect
   $pin connect $parent
+  lappend lifted $parent
   puts [format "SRAM clock: %-52s from %-28s to %s" [$inst getName] [[[$leaf findITerm Y] getNet] getName] [$parent getName]]
+}
+
+# The parent nets now run to the macros' clock pins as well, and some came
+# out over the slew limit (430 ps against 320 in run 004). Their drivers take
+# the largest buffer of the tree's family.
+set strong [[ord::get_db] findMaster BUFx16f_ASAP7_75t_R]
+foreach net $lifted {
+  set driver [kdh_driver $net]
+  if {$driver ne "NULL" && [string match BUF* [[$driver getMaster] getName]]} {
+    $driver swapMaster $strong
+  }
 }
 estimate_parasitics -placement
 

@@ -24,13 +24,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 set m7_period        0.192
 set m5_centre        0.108
 set m5_width         0.120
-set m5_pitch         [expr {28 * $m7_period}]
+# Static drop came to 3.11% a rail with straps every 28 periods and 1.6 um
+# M8/M9 straps (run 004), against 3%. The straps stand closer and the mesh
+# is wider to gain that back with margin.
+set m5_pitch         [expr {20 * $m7_period}]
 set m5_spacing       [expr {$m5_pitch / 2.0 - $m5_width}]
 
-set m8_width         1.600
+set m8_width         2.000
 set m8_pitch         10.800
 set m8_offset        2.000
-set m9_width         1.600
+set m9_width         2.000
 set m9_pitch         10.800
 set m9_offset        2.000
 

@@ -85,167 +85,172 @@ reason = "scan flops are swapped in after the floorplan and the 16 chains are st
 mode = "func"
 
 sources.VDD = [
-  ["M9", 34.400, 10.755],
-  ["M9", 34.400, 60.755],
-  ["M9", 34.400, 110.755],
-  ["M9", 34.400, 160.755],
-  ["M9", 34.400, 210.755],
-  ["M9", 77.600, 10.755],
-  ["M9", 77.600, 60.755],
-  ["M9", 77.600, 110.755],
-  ["M9", 77.600, 160.755],
-  ["M9", 77.600, 210.755],
-  ["M9", 88.400, 10.755],
-  ["M9", 88.400, 60.755],
-  ["M9", 88.400, 110.755],
-  ["M9", 88.400, 160.755],
-  ["M9", 88.400, 210.755],
-  ["M9", 131.600, 10.755],
-  ["M9", 131.600, 60.755],
-  ["M9", 131.600, 110.755],
-  ["M9", 131.600, 160.755],
-  ["M9", 131.600, 210.755],
-  ["M9", 142.400, 10.755],
-  ["M9", 142.400, 60.755],
-  ["M9", 142.400, 110.755],
-  ["M9", 142.400, 160.755],
-  ["M9", 142.400, 210.755],
-  ["M9", 185.600, 10.755],
-  ["M9", 185.600, 60.755],
-  ["M9", 185.600, 110.755],
-  ["M9", 185.600, 160.755],
-  ["M9", 185.600, 210.755],
-  ["M9", 228.800, 10.755],
-  ["M9", 228.800, 60.755],
-  ["M9", 228.800, 110.755],
-  ["M9", 228.800, 160.755],
-  ["M9", 228.800, 210.755],
-  ["M9", 239.600, 10.755],
-  ["M9", 239.600, 60.755],
-  ["M9", 239.600, 110.755],
-  ["M9", 239.600, 160.755],
-  ["M9", 239.600, 210.755],
-  ["M9", 282.800, 10.755],
-  ["M9", 282.800, 60.755],
-  ["M9", 282.800, 110.755],
-  ["M9", 282.800, 160.755],
-  ["M9", 282.800, 210.755],
-  ["M9", 326.000, 10.755],
-  ["M9", 326.000, 60.755],
-  ["M9", 326.000, 110.755],
-  ["M9", 326.000, 160.755],
-  ["M9", 326.000, 210.755],
-  ["M9", 336.800, 10.755],
-  ["M9", 336.800, 60.755],
-  ["M9", 336.800, 110.755],
-  ["M9", 336.800, 160.755],
-  ["M9", 336.800, 210.755],
-  ["M9", 380.000, 10.755],
-  ["M9", 380.000, 60.755],
-  ["M9", 380.000, 110.755],
-  ["M9", 380.000, 160.755],
-  ["M9", 380.000, 210.755],
-  ["M9", 390.800, 10.755],
-  ["M9", 390.800, 60.755],
-  ["M9", 390.800, 110.755],
-  ["M9", 390.800, 160.755],
-  ["M9", 390.800, 210.755],
-  ["M9", 434.000, 10.755],
-  ["M9", 434.000, 60.755],
-  ["M9", 434.000, 110.755],
-  ["M9", 434.000, 160.755],
-  ["M9", 434.000, 210.755],
-  ["M9", 477.200, 10.755],
-  ["M9", 477.200, 60.755],
-  ["M9", 477.200, 110.755],
-  ["M9", 477.200, 160.755],
-  ["M9", 477.200, 210.755],
-  ["M9", 488.000, 10.755],
-  ["M9", 488.000, 60.755],
-  ["M9", 488.000, 110.755],
-  ["M9", 488.000, 160.755],
-  ["M9", 488.000, 210.755],
+  ["M9", 23.600, 8.730],
+  ["M9", 23.600, 58.730],
+  ["M9", 23.600, 108.730],
+  ["M9", 23.600, 158.730],
+  ["M9", 23.600, 208.730],
+  ["M9", 34.400, 8.730],
+  ["M9", 34.400, 58.730],
+  ["M9", 34.400, 108.730],
+  ["M9", 34.400, 158.730],
+  ["M9", 34.400, 208.730],
+  ["M9", 77.600, 8.730],
+  ["M9", 77.600, 58.730],
+  ["M9", 77.600, 108.730],
+  ["M9", 77.600, 158.730],
+  ["M9", 77.600, 208.730],
+  ["M9", 88.400, 8.730],
+  ["M9", 88.400, 58.730],
+  ["M9", 88.400, 108.730],
+  ["M9", 88.400, 158.730],
+  ["M9", 88.400, 208.730],
+  ["M9", 131.600, 8.730],
+  ["M9", 131.600, 58.730],
+  ["M9", 131.600, 108.730],
+  ["M9", 131.600, 158.730],
+  ["M9", 131.600, 208.730],
+  ["M9", 174.800, 8.730],
+  ["M9", 174.800, 58.730],
+  ["M9", 174.800, 108.730],
+  ["M9", 174.800, 158.730],
+  ["M9", 174.800, 208.730],
+  ["M9", 185.600, 8.730],
+  ["M9", 185.600, 58.730],
+  ["M9", 185.600, 108.730],
+  ["M9", 185.600, 158.730],
+  ["M9", 185.600, 208.730],
+  ["M9", 228.800, 8.730],
+  ["M9", 228.800, 58.730],
+  ["M9", 228.800, 108.730],
+  ["M9", 228.800, 158.730],
+  ["M9", 228.800, 208.730],
+  ["M9", 272.000, 8.730],
+  ["M9", 272.000, 58.730],
+  ["M9", 272.000, 108.730],
+  ["M9", 272.000, 158.730],
+  ["M9", 272.000, 208.730],
+  ["M9", 282.800, 8.730],
+  ["M9", 282.800, 58.730],
+  ["M9", 282.800, 108.730],
+  ["M9", 282.800, 158.730],
+  ["M9", 282.800, 208.730],
+  ["M9", 326.000, 8.730],
+  ["M9", 326.000, 58.730],
+  ["M9", 326.000, 108.730],
+  ["M9", 326.000, 158.730],
+  ["M9", 326.000, 208.730],
+  ["M9", 336.800, 8.730],
+  ["M9", 336.800, 58.730],
+  ["M9", 336.800, 108.730],
+  ["M9", 336.800, 158.730],
+  ["M9", 336.800, 208.730],
+  ["M9", 380.000, 8.730],
+  ["M9", 380.000, 58.730],
+  ["M9", 380.000, 108.730],
+  ["M9", 380.000, 158.730],
+  ["M9", 380.000, 208.730],
+  ["M9", 423.200, 8.730],
+  ["M9", 423.200, 58.730],
+  ["M9", 423.200, 108.730],
+  ["M9", 423.200, 158.730],
+  ["M9", 423.200, 208.730],
+  ["M9", 434.000, 8.730],
+  ["M9", 434.000, 58.730],
+  ["M9", 434.000, 108.730],
+  ["M9", 434.000, 158.730],
+  ["M9", 434.000, 208.730],
+  ["M9", 477.200, 8.730],
+  ["M9", 477.200, 58.730],
+  ["M9", 477.200, 108.730],
+  ["M9", 477.200, 158.730],
+  ["M9", 477.200, 208.730],
 ]
 
 sources.VSS = [
-  ["M9", 7.400, 35.755],
-  ["M9", 7.400, 85.755],
-  ["M9", 7.400, 135.755],
-  ["M9", 7.400, 185.755],
-  ["M9", 7.400, 235.755],
-  ["M9", 50.600, 35.755],
-  ["M9", 50.600, 85.755],
-  ["M9", 50.600, 135.755],
-  ["M9", 50.600, 185.755],
-  ["M9", 50.600, 235.755],
-  ["M9", 61.400, 35.755],
-  ["M9", 61.400, 85.755],
-  ["M9", 61.400, 135.755],
-  ["M9", 61.400, 185.755],
-  ["M9", 61.400, 235.755],
-  ["M9", 104.600, 35.755],
-  ["M9", 104.600, 85.755],
-  ["M9", 104.600, 135.755],
-  ["M9", 104.600, 185.755],
-  ["M9", 104.600, 235.755],
-  ["M9", 115.400, 35.755],
-  ["M9", 115.400, 85.755],
-  ["M9", 115.400, 135.755],
-  ["M9", 115.400, 185.755],
-  ["M9", 115.400, 235.755],
-  ["M9", 158.600, 35.755],
-  ["M9", 158.600, 85.755],
-  ["M9", 158.600, 135.755],
-  ["M9", 158.600, 185.755],
-  ["M9", 158.600, 235.755],
-  ["M9", 201.800, 35.755],
-  ["M9", 201.800, 85.755],
-  ["M9", 201.800, 135.755],
-  ["M9", 201.800, 185.755],
-  ["M9", 201.800, 235.755],
-  ["M9", 212.600, 35.755],
-  ["M9", 212.600, 85.755],
-  ["M9", 212.600, 135.755],
-  ["M9", 212.600, 185.755],
-  ["M9", 212.600, 235.755],
-  ["M9", 255.800, 35.755],
-  ["M9", 255.800, 85.755],
-  ["M9", 255.800, 135.755],
-  ["M9", 255.800, 185.755],
-  ["M9", 255.800, 235.755],
-  ["M9", 266.600, 35.755],
-  ["M9", 266.600, 85.755],
-  ["M9", 266.600, 135.755],
-  ["M9", 266.600, 185.755],
-  ["M9", 266.600, 235.755],
-  ["M9", 309.800, 35.755],
-  ["M9", 309.800, 85.755],
-  ["M9", 309.800, 135.755],
-  ["M9", 309.800, 185.755],
-  ["M9", 309.800, 235.755],
-  ["M9", 353.000, 35.755],
-  ["M9", 353.000, 85.755],
-  ["M9", 353.000, 135.755],
-  ["M9", 353.000, 185.755],
-  ["M9", 353.000, 235.755],
-  ["M9", 363.800, 35.755],
-  ["M9", 363.800, 85.755],
-  ["M9", 363.800, 135.755],
-  ["M9", 363.800, 185.755],
-  ["M9", 363.800, 235.755],
-  ["M9", 407.000, 35.755],
-  ["M9", 407.000, 85.755],
-  ["M9", 407.000, 135.755],
-  ["M9", 407.000, 185.755],
-  ["M9", 407.000, 235.755],
-  ["M9", 417.800, 35.755],
-  ["M9", 417.800, 85.755],
-  ["M9", 417.800, 135.755],
-  ["M9", 417.800, 185.755],
-  ["M9", 417.800, 235.755],
-  ["M9", 461.000, 35.755],
-  ["M9", 461.000, 85.755],
-  ["M9", 461.000, 135.755],
-  ["M9", 461.000, 185.755],
-  ["M9", 461.000, 235.755],
+  ["M9", 7.400, 33.730],
+  ["M9", 7.400, 83.730],
+  ["M9", 7.400, 133.730],
+  ["M9", 7.400, 183.730],
+  ["M9", 7.400, 233.730],
+  ["M9", 50.600, 33.730],
+  ["M9", 50.600, 83.730],
+  ["M9", 50.600, 133.730],
+  ["M9", 50.600, 183.730],
+  ["M9", 50.600, 233.730],
+  ["M9", 61.400, 33.730],
+  ["M9", 61.400, 83.730],
+  ["M9", 61.400, 133.730],
+  ["M9", 61.400, 183.730],
+  ["M9", 61.400, 233.730],
+  ["M9", 104.600, 33.730],
+  ["M9", 104.600, 83.730],
+  ["M9", 104.600, 133.730],
+  ["M9", 104.600, 183.730],
+  ["M9", 104.600, 233.730],
+  ["M9", 147.800, 33.730],
+  ["M9", 147.800, 83.730],
+  ["M9", 147.800, 133.730],
+  ["M9", 147.800, 183.730],
+  ["M9", 147.800, 233.730],
+  ["M9", 158.600, 33.730],
+  ["M9", 158.600, 83.730],
+  ["M9", 158.600, 133.730],
+  ["M9", 158.600, 183.730],
+  ["M9", 158.600, 233.730],
+  ["M9", 201.800, 33.730],
+  ["M9", 201.800, 83.730],
+  ["M9", 201.800, 133.730],
+  ["M9", 201.800, 183.730],
+  ["M9", 201.800, 233.730],
+  ["M9", 212.600, 33.730],
+  ["M9", 212.600, 83.730],
+  ["M9", 212.600, 133.730],
+  ["M9", 212.600, 183.730],
+  ["M9", 212.600, 233.730],
+  ["M9", 255.800, 33.730],
+  ["M9", 255.800, 83.730],
+  ["M9", 255.800, 133.730],
+  ["M9", 255.800, 183.730],
+  ["M9", 255.800, 233.730],
+  ["M9", 299.000, 33.730],
+  ["M9", 299.000, 83.730],
+  ["M9", 299.000, 133.730],
+  ["M9", 299.000, 183.730],
+  ["M9", 299.000, 233.730],
+  ["M9", 309.800, 33.730],
+  ["M9", 309.800, 83.730],
+  ["M9", 309.800, 133.730],
+  ["M9", 309.800, 183.730],
+  ["M9", 309.800, 233.730],
+  ["M9", 353.000, 33.730],
+  ["M9", 353.000, 83.730],
+  ["M9", 353.000, 133.730],
+  ["M9", 353.000, 183.730],
+  ["M9", 353.000, 233.730],
+  ["M9", 363.800, 33.730],
+  ["M9", 363.800, 83.730],
+  ["M9", 363.800, 133.730],
+  ["M9", 363.800, 183.730],
+  ["M9", 363.800, 233.730],
+  ["M9", 396.200, 33.730],
+  ["M9", 396.200, 83.730],
+  ["M9", 396.200, 133.730],
+  ["M9", 396.200, 183.730],
+  ["M9", 396.200, 233.730],
+  ["M9", 407.000, 33.730],
+  ["M9", 407.000, 83.730],
+  ["M9", 407.000, 133.730],
+  ["M9", 407.000, 183.730],
+  ["M9", 407.000, 233.730],
+  ["M9", 450.200, 33.730],
+  ["M9", 450.200, 83.730],
+  ["M9", 450.200, 133.730],
+  ["M9", 450.200, 183.730],
+  ["M9", 450.200, 233.730],
+  ["M9", 461.000, 33.730],
+  ["M9", 461.000, 83.730],
+  ["M9", 461.000, 133.730],
+  ["M9", 461.000, 183.730],
+  ["M9", 461.000, 233.730],
 ]
