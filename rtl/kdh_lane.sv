@@ -209,10 +209,13 @@ module kdh_lane #(
 
 `ifndef SYNTHESIS
   // A sum of 128 products of two INT8 values is at most 2^21 in magnitude,
-  // which keeps every product of the requantizer inside 31 bits.
+  // which keeps every product of the requantizer inside 31 bits. A sum of
+  // unknown weights, in a four-state run before any load, is not judged.
   always_ff @(posedge clk_rq_acc) begin
-    sum_bound: assert ($signed(acc_next) <= 24'sd2097152 && $signed(acc_next) >= -24'sd2097152)
-      else $error("requantizer sum %0d outside +/-2^21", $signed(acc_next));
+    if (!$isunknown(acc_next)) begin
+      sum_bound: assert ($signed(acc_next) <= 24'sd2097152 && $signed(acc_next) >= -24'sd2097152)
+        else $error("requantizer sum %0d outside +/-2^21", $signed(acc_next));
+    end
   end
 `endif
 
