@@ -13,5 +13,6 @@
 # clock, with the functional constraints alone.
 set shift_pins  [get_pins -of_objects [get_cells *u_lane.rq_shifted*] -filter "name == D"]
 set result_pins [get_pins -of_objects [get_cells *u_lane.result*] -filter "name == D"]
-set_max_delay [expr {680 - 100}] -to $shift_pins
-set_max_delay [expr {680 - 250}] -to $result_pins
+# A maximum delay carries no clock uncertainty, so its 20 ps come off too.
+set_max_delay [expr {680 - 20 - 100}] -to $shift_pins
+set_max_delay [expr {680 - 20 - 250}] -to $result_pins

@@ -15,6 +15,18 @@ proc kdh_driver {net} {
 }
 
 # ------------------------------------------------------------------------------
+# Constraints with the tree
+# ------------------------------------------------------------------------------
+
+# The SDC turns propagated clocks on once the tree exists. Its port budgets
+# count from the tree's mean latency, so it is sourced again here.
+set ::clock_tree_built 1
+source $::env(KDH_SDC)
+source $::env(KDH_MARGINS)
+
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
 # Scan chains
 # ------------------------------------------------------------------------------
 
@@ -29,9 +41,14 @@ source [file join [file dirname [info script]] scan_stitch.tcl]
 # here. A buffer stands between the port and everything behind it.
 proc kdh_port_buffer {bterm} {
   set block [ord::get_db_block]
-  set name  [regsub -all {[\[\]]} [$bterm getName] _]
+  set port  [$bterm getName]
+  set name  [regsub -all {[\[\]]} $port _]
   set inner [$bterm getNet]
-  set outer [odb::dbNet_create $block "port_${name}"]
+
+  # The net at the port keeps the port's name, as the netlist writer needs,
+  # and the net behind the buffer takes a name of its own.
+  $inner rename "${name}_internal"
+  set outer [odb::dbNet_create $block $port]
   set cell  [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] "port_buffer_${name}"]
   $bterm disconnect
   $bterm connect $outer
@@ -76,18 +93,6 @@ foreach name {u_rst_core.stage1 u_rst_lite.stage1} {
     set_dont_touch $delay
   }
 }
-
-# ------------------------------------------------------------------------------
-# Constraints with the tree
-# ------------------------------------------------------------------------------
-
-# The SDC turns propagated clocks on once the tree exists. Its port budgets
-# count from the tree's mean latency, so it is sourced again here.
-set ::clock_tree_built 1
-source $::env(KDH_SDC)
-source $::env(KDH_MARGINS)
-
-estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------
 # SRAM clock pins one stage up
@@ -174,20 +179,25 @@ set core_pins [get_pins [lsort -unique $core_pins]]
 puts "lite_clk balance: [llength $lite_pins] lite and [llength $core_pins] core crossing registers"
 
 # One buffer at a time after the port, until the slow-corner difference is
-# under half a buffer delay
+# under half a buffer delay and the lite tree is no earlier at the fast
+# corner. The routed core tree came out 7 ps (SS) and 15 ps (FF) later than
+# these estimates in run 005, with the lite tree almost unchanged, so the
+# lite tree is built to the core tree's estimated latency at FF.
 set lite_root [get_nets -of_objects [get_ports lite_clk]]
 set delays    0
 set gap       [expr {[kdh_mean_latency $core_pins slow] - [kdh_mean_latency $lite_pins slow]}]
+set fast_gap  [expr {[kdh_mean_latency $core_pins fast] - [kdh_mean_latency $lite_pins fast]}]
 set step      20.0
-while {$gap > $step / 2 && $delays < 40} {
+while {($gap > $step / 2 || $fast_gap > 0) && $delays < 40} {
   set delay [insert_buffer -net $lite_root -buffer_cell BUFx10_ASAP7_75t_R \
                -buffer_name lite_clk_delay -net_name lite_clk_delay]
   set_dont_touch $delay
   incr delays
   estimate_parasitics -placement
   set new_gap [expr {[kdh_mean_latency $core_pins slow] - [kdh_mean_latency $lite_pins slow]}]
-  set step    [expr {$gap - $new_gap}]
-  set gap     $new_gap
+  set step     [expr {$gap - $new_gap}]
+  set gap      $new_gap
+  set fast_gap [expr {[kdh_mean_latency $core_pins fast] - [kdh_mean_latency $lite_pins fast]}]
 }
 foreach corner {slow fast} {
   puts [format "lite_clk balance: %d buffers, %s: core %.1f ps, lite %.1f ps" $delays $corner \
@@ -198,6 +208,9 @@ foreach corner {slow fast} {
 # Repair
 # ------------------------------------------------------------------------------
 
+# The scan_en tree and the new port and chain nets are buffered for slew
+# and load before timing repair.
+repair_design
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 repair_timing_helper

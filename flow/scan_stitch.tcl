@@ -56,7 +56,8 @@ proc scan_clock_root {net} {
         ICG*   { set root [scan_clock_root [scan_input_net $inst CLK]] }
         BUF*   -
         HB*    { set root [scan_clock_root [scan_input_net $inst A]] }
-        INV* {
+        INV*   -
+        CKINV* {
           set root [scan_clock_root [scan_input_net $inst A]]
           if {$root ne {}} {
             lset root 1 [expr {[lindex $root 1] eq "rise" ? "fall" : "rise"}]
@@ -205,6 +206,12 @@ proc scan_leaf_order {flops} {
   return $order
 }
 
+# Clock latency of a flop at the slow corner, with the tree propagated
+proc scan_latency {inst} {
+  set name [regsub -all {([\[\]])} [$inst getName] {\\\1}]
+  return [get_property [get_pins $name/CLK] arrival_max_rise]
+}
+
 # ------------------------------------------------------------------------------
 # Scan flops by clock
 # ------------------------------------------------------------------------------
@@ -263,13 +270,39 @@ foreach entry $chains {
     utl::error FLW 935 "Scan chain $chain ($domain) has no flops."
   }
 
-  # Move a flop that cannot drive the scan output away from the tail.
-  set tail [expr {$length - 1}]
-  while {$tail > 0 && ![scan_can_end_chain [lindex $flops $tail 0]]} {
-    incr tail -1
+  # The first and last flop of a chain are port registers, whose clock must
+  # stay near the mean of the port registers. Each end takes the flop of its
+  # first or last leaves whose latency is nearest the chain's mean, and the
+  # tail takes only a flop that can drive the scan output.
+  set latencies {}
+  foreach flop $flops {
+    lappend latencies [scan_latency [lindex $flop 0]]
   }
-  if {$tail != $length - 1} {
-    set flops [linsert [lreplace $flops $tail $tail] end [lindex $flops $tail]]
+  set mean [expr {[tcl::mathop::+ {*}$latencies] / $length}]
+  set reach [expr {min(64, $length / 2)}]
+  set best -1
+  for {set index 0} {$index < $reach} {incr index} {
+    set error [expr {abs([lindex $latencies $index] - $mean)}]
+    if {$best < 0 || $error < $best_error} {
+      set best $index
+      set best_error $error
+    }
+  }
+  set flops [linsert [lreplace $flops $best $best] 0 [lindex $flops $best]]
+  set latencies [linsert [lreplace $latencies $best $best] 0 [lindex $latencies $best]]
+  set best -1
+  for {set index [expr {$length - 1}]} {$index >= $length - $reach} {incr index -1} {
+    if {![scan_can_end_chain [lindex $flops $index 0]]} {
+      continue
+    }
+    set error [expr {abs([lindex $latencies $index] - $mean)}]
+    if {$best < 0 || $error < $best_error} {
+      set best $index
+      set best_error $error
+    }
+  }
+  if {$best >= 0} {
+    set flops [linsert [lreplace $flops $best $best] end [lindex $flops $best]]
   }
   if {![scan_can_end_chain [lindex $flops end 0]]} {
     utl::error FLW 936 "Scan chain $chain has no flop that can drive scan_out\[$chain\]."
