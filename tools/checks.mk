@@ -16,7 +16,7 @@ CHECKS_DIR      ?= $(KDH_BUILD)/checks
 OPERAND_NETLIST ?= $(KDH_BUILD)/final.v
 
 REQUANT_DB      ?= $(KDH_BUILD)/final.odb
-REQUANT_SDC     ?= $(KDH_BUILD)/final.sdc
+REQUANT_SDC     ?= constraints/kdh_func.sdc
 REQUANT_SPEF    ?= $(KDH_BUILD)/final.spef
 REQUANT_TREE    ?= 1
 

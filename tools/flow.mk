@@ -37,6 +37,9 @@ ORFS_LOGS      = $(ORFS_WORK)/logs/asap7/kdh/base
 # would keep repair from sizing the scan flops that replace every flop.
 ORFS_DONT_USE  = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
 
+# The tree builder takes no inverters: the SRAM clock pins move to the input
+# of their leaf cell after the tree, which must then be a buffer. The hook
+# after detailed routing repairs timing on the extracted wires.
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
          DESIGN_CONFIG=$(abspath flow/config.mk) \
          OPENROAD_EXE=$(LAYOUT) NUM_CORES=$(THREADS) \
@@ -44,6 +47,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
          KDH_NETLIST=$(abspath $(KDH_NETLIST)) KDH_SDC=$(abspath $(KDH_SDC)) \
          KDH_MARGINS=$(abspath $(KDH_MARGINS)) \
          POST_DETAIL_ROUTE_TCL=$(abspath tools/route_repair.tcl) \
+         CTS_ARGS='-sink_clustering_enable -no_inverters' \
          DONT_USE_CELLS='$(ORFS_DONT_USE)' \
          -o $(ORFS_RESULTS)/1_2_yosys.v -o $(ORFS_RESULTS)/1_2_yosys.sdc
 

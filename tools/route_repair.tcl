@@ -5,5 +5,5 @@
 # Sourced by the flow after detailed routing. laypnr extracts the routed
 # wires, repairs setup and hold on them, routes the changes and extracts
 # again, and takes back a round that does not gain.
-repair_routed_timing -rounds 3 -setup_margin 2 -hold_margin 2 \
+repair_routed_timing -rounds 3 -setup_margin 2 -hold_margin 4 \
   -extract_args [list -ext_model_file $::env(RCX_RULES)]
