@@ -145,7 +145,7 @@ $(KDH_BUILD)/final.def: $(KDH_BUILD)/routed.odb $(STAMPS)/final.sha256
 $(KDH_BUILD)/final.gds: $(KDH_BUILD)/final.def
 
 $(KDH_BUILD)/final.png: $(KDH_BUILD)/final.def flow/picture.tcl
-	KDH_DEF=$(KDH_BUILD)/final.def KDH_IMAGE=$@ $(PICTURE) flow/picture.tcl
+	KDH_DEF=$(KDH_BUILD)/final.def KDH_IMAGE=$@ KDH_ROUTES=1 KDH_RESOLUTION=0.5 $(PICTURE) flow/picture.tcl
 
 # The whole sign-off and the project's own checks, after the flow to GDS
 signoff:

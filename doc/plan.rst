@@ -401,9 +401,15 @@ Total              39                      52,971.24
 With about 12,000 um2 of standard cells, the estimate for 82,000 cells, the
 core needs (12,000 + 52,971) / 0.62 = 104,790 um2, about 458 x 229 um. The
 core sits inside the 2:1 die with the same margin on each side, and the die is
-solved so that the core area gives 62%. The outline is fixed from the cell
-area of the first full-size synthesis with scan, whose run record gives the
-figure. The sizes below use the estimate.
+solved so that the core area gives 62%. The sizes below use the estimate.
+
+At RTL freeze (commit 6d25a74) synthesis gives 108,923 cells, 30,062 of them
+flip-flops with a scan twin, and 17,269 um2 of cell area, or 19,879 um2 with
+the scan flip-flops' extra area and the taps. With the macros that needs a
+core of 117,574 um2 for 62%, and the outline is frozen at 484.92 x 242.46 um
+(898 rows of 8,980 sites), die and core alike. The 82,000 cells of the
+estimate were exceeded by 33%, most of it in the lanes, whose operand,
+product, accumulator and requantizer registers take 225 flip-flops a lane.
 
 6.2 Macro rows
 --------------

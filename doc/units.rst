@@ -32,8 +32,10 @@ u_emit       kdh_emit     Record beats on ``kp_``
 The wrappers are ``kdh_sram_256x128``, ``kdh_sram_64x256``,
 ``kdh_sram_256x64`` (each instantiates its macro as ``u_macro`` and forces
 ``ce_in`` low while ``scan_mode`` is high), ``kdh_clock_gate`` (instantiates
-an ICG cell, enable = ``enable | reset | scan_en``) and ``kdh_sync`` (two
-flip-flops; the output is the raw input while ``scan_mode`` is high).
+an ICG cell, enable = ``enable | reset | scan_en``; gates over registers
+without a reset tie ``reset`` low) and ``kdh_sync`` (two flip-flops; the
+output is the raw input while ``scan_mode`` is high, through an AO22 kit cell
+that synthesis keeps).
 
 2 Resets and common signals
 ===========================

@@ -5,12 +5,20 @@ Runs of the kdh block
 The table lists every run that decided something. Each has a record in this
 folder.
 
-===== ================ ========= ========= ====== ========= ===== ========== ========
-Run   Stage reached    WNS (ps)  TNS (ps)  Hold   Overflow  DRC   Area (um2) Record
-===== ================ ========= ========= ====== ========= ===== ========== ========
-001   placement        -118.6    -18,026   --     --        --    121,534    001
-002   placement        +40.1     0         --     546 (1)   --    122,869    002
-===== ================ ========= ========= ====== ========= ===== ========== ========
+===== ================ ========= ========= ========= ========== ===== ========== ========
+Run   Stage reached    WNS (ps)  TNS (ps)  Hold (ps) Overflow   DRC   Area (um2) Record
+===== ================ ========= ========= ========= ========== ===== ========== ========
+001   placement        -118.6    -18,026   --        --         --    121,534    001
+002   placement        +40.1     0         --        546 (1)    --    122,869    002
+003   route, GDS       -154 (2)  --        +1.6 (2)  459 (3)    0     122,869    003
+004   sign-off (4)     -7.9      -52.5     -4.8      735 (3)    0     122,869    004
+005   sign-off (4)     -17.3     -140.7    -2.1      1,412 (3)  0     117,574    005
+006   sign-off         -12.6     -39.2     met       1,133 (3)  0     117,574    006
+===== ================ ========= ========= ========= ========== ===== ========== ========
 
-Area is the core area. Hold, overflow and DRC need a clock tree and routing,
-which have not been run. (1) From a trial global route outside the flow.
+Area is the core area. WNS and TNS are setup at SS, hold is the worst at
+FF, each from the sign-off timing check where one was run and from the
+flow's own report otherwise. (1) From a trial global route outside the flow.
+(2) After the clock tree, at placement parasitics. (3) Tracks over the
+adjusted global-route capacity, with free tracks on every edge; detailed
+routing ended clean. (4) Stopped before the DRC deck.
