@@ -15,8 +15,8 @@ the RTL of commit 6d25a74.
 2 Sign-off
 ==========
 
-``signoff run signoff/kdh.toml -j 8 --record`` took 48 minutes and 36 GB at
-most. Every check ran. The verdict line was::
+``signoff run signoff/kdh.toml -j 8 --record`` took 48 minutes. Every check
+ran. The verdict line was::
 
     SIGNOFF FAIL kdh (not signed off): 7 passed; failed: gatesim, equiv, rtl,
     structure, crossings, placement, macros, grid, routing, antenna, power, ir,
