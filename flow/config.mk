@@ -93,6 +93,12 @@ export KDH_SCAN_REPORT         = $(REPORTS_DIR)
 export SETUP_SLACK_MARGIN      = 5
 export HOLD_SLACK_MARGIN       = 5
 
+# Slew and load margins in percent of the limits: nets that the flow's
+# estimate put under the 320 ps slew limit came out up to 20% over it at
+# sign-off (run 006).
+export SLEW_MARGIN             = 20
+export CAP_MARGIN              = 10
+
 # ------------------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------------------

@@ -114,6 +114,20 @@ foreach inst [$block getInsts] {
     utl::error FLW 911 "SRAM [$inst getName] is not on a buffered leaf of the tree."
   }
   set parent [[$leaf findITerm A] getNet]
+
+  # A parent whose driver stands far from the macro would carry a long
+  # branch with a slow edge (370 ps at two leaves in run 006); such a macro
+  # stays on its leaf.
+  set driver [kdh_driver $parent]
+  if {$driver ne "NULL"} {
+    set from [$driver getBBox]
+    set to   [$pin getBBox]
+    set reach [expr {(abs([$from xMin] - [$to xMin]) + abs([$from yMin] - [$to yMin])) / double([$block getDefUnits])}]
+    if {$reach > 60.0} {
+      puts [format "SRAM clock: %-52s stays on its leaf, parent driver %.0f um away" [$inst getName] $reach]
+      continue
+    }
+  }
   $pin disconnect
   $pin connect $parent
   lappend lifted $parent
@@ -209,8 +223,13 @@ foreach corner {slow fast} {
 # ------------------------------------------------------------------------------
 
 # The scan_en tree and the new port and chain nets are buffered for slew
-# and load before timing repair.
-repair_design
+# and load before timing repair, with the flow's margins. Repair passes over
+# a net held constant, and the functional SDC holds scan_en at 0, so the case
+# analysis is lifted for this step alone: the scan_en tree came out at 434 ps
+# against the 320 ps limit in run 007.
+unset_case_analysis [get_ports scan_en]
+repair_design_helper
+set_case_analysis 0 [get_ports scan_en]
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 repair_timing_helper

@@ -54,7 +54,9 @@ add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $m9_pitch \
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8} -max_columns 1 -ongrid {M7} -cut_pitch {0.078 0.078}
+# Six rows of cuts at most: a stack as tall as the 2.0 um M8 strap left M6
+# pads over the 640 nm maximum width (M6.W.2, run 006).
+add_pdn_connect -grid core -layers {M5 M8} -max_columns 1 -max_rows 6 -ongrid {M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # ------------------------------------------------------------------------------
@@ -67,7 +69,7 @@ define_pdn_grid -name macros -macro -default -voltage_domains CORE -halo {0.5 1.
 add_pdn_stripe -grid macros -layer M5 -width $m5_width -pitch $m5_pitch \
   -spacing $m5_spacing -offset $m5_centre
 add_pdn_connect -grid macros -layers {M4 M5}
-add_pdn_connect -grid macros -layers {M5 M8} -max_columns 1 -ongrid {M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid macros -layers {M5 M8} -max_columns 1 -max_rows 6 -ongrid {M7} -cut_pitch {0.078 0.078}
 
 # ------------------------------------------------------------------------------
 # Layer resistance for the drop analysis
