@@ -14,6 +14,8 @@ Run   Stage reached    WNS (ps)  TNS (ps)  Hold (ps) Overflow   DRC   Area (um2)
 004   sign-off (4)     -7.9      -52.5     -4.8      735 (3)    0     122,869    004
 005   sign-off (4)     -17.3     -140.7    -2.1      1,412 (3)  0     117,574    005
 006   sign-off         -12.6     -39.2     met       1,133 (3)  0     117,574    006
+007   sign-off (5)     met       0         met       --         0     117,574    007
+008   sign-off (6)     met       0         met       --         0     117,574    007
 ===== ================ ========= ========= ========= ========== ===== ========== ========
 
 Area is the core area. WNS and TNS are setup at SS, hold is the worst at
@@ -21,4 +23,6 @@ FF, each from the sign-off timing check where one was run and from the
 flow's own report otherwise. (1) From a trial global route outside the flow.
 (2) After the clock tree, at placement parasitics. (3) Tracks over the
 adjusted global-route capacity, with free tracks on every edge; detailed
-routing ended clean. (4) Stopped before the DRC deck.
+routing ended clean. (4) Stopped before the DRC deck. (5) Checks slack,
+electrical, clocks, DRC, IR, routing, grid and LVS. (6) Checks slack,
+electrical and clocks.

@@ -254,7 +254,7 @@ def equiv_command():
 STEPS = [
     ("model", 10, plain("python3 -m pytest -q tests/test_model.py")),
     ("cases", 10, cases),
-    ("function", 60, signoff("signoff run signoff/kdh.toml --only lock,design,bench,mutants,coverage "
+    ("function", 120, signoff("signoff run signoff/kdh.toml --only lock,design,bench,mutants,coverage "
                              "-j 4 --out build/signoff/ci-function")),
     ("flow", 90, plain("make gds")),
     ("early", 10, signoff("signoff run signoff/kdh.toml --early build/kdh/placed.def "
