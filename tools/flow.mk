@@ -9,7 +9,7 @@
 SYNTHESIS     := gatesyn
 LAYOUT        := /usr/local/bin/laypnr
 VIEWER        := openroad
-THREADS       := 4
+THREADS       := 6
 
 export FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR  := $(FLOW_HOME)/platforms/asap7
