@@ -13,6 +13,7 @@ include tools/equiv.mk
 include tools/scan.mk
 include tools/bench.mk
 include tools/checks.mk
+include tools/handoff.mk
 
 # A tool that fails inside a pipe must fail the recipe.
 SHELL        := /bin/bash

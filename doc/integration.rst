@@ -133,26 +133,82 @@ analysis is an estimate, because the SRAM models carry no power.
 5 Hand-off views
 ================
 
-The views listed below are handed over at first sign-off, and again for the
-database of the late ECO.
+5.1 Files
+---------
 
-====================== ======================================================
-View                   Contents
-====================== ======================================================
-GDS                    Layout of the block, merged with the layouts of the
-                       SRAM macros
-Netlist                Routed Verilog netlist with the scan chains stitched
-                       and the SRAMs as macro instances
-LEF abstract           Outline, pins and their layers, supply pins, and
-                       obstructions on M1 to M7 with the reserved M7 tracks
-                       left open
-Liberty timing model   Timing at the ports, one model for each sign-off
-                       corner and mode
-Pin order              The pins of each edge in order, with their layers and
-                       positions
-====================== ======================================================
+``make handoff`` writes the views from the routed database into one folder
+(``build/kdh/handoff``). The database of the late ECO is handed over in the
+same form from its own build. The table below lists the files of a hand-off.
 
-The parasitics (SPEF) and the constraints of each mode (SDC) are built with
-the views. The SRAM timing and power rest on abstract models that are
-characterized at the typical corner only. Every figure that depends on them,
-the SRAM paths in the Liberty model included, is an estimate.
+============== =============================================================
+File           Contents
+============== =============================================================
+kdh.gds        Layout of the block as streamed by the flow
+kdh.v          Routed netlist with the scan chains stitched, without tap,
+               fill and decap cells
+kdh.lef        LEF abstract
+kdh_SS.lib     Timing model at SS, 0.63 V and 100 C
+kdh_TT.lib     Timing model at TT
+kdh_FF.lib     Timing model at FF
+kdh.spef       Parasitics of the routed block
+kdh_func.sdc   Constraints of functional mode
+kdh_shift.sdc  Constraints of scan shift mode
+kdh_pins.csv   Pin order
+============== =============================================================
+
+5.2 Layout views
+----------------
+
+The SRAM instances in ``kdh.gds`` refer to the cells ``fakeram_256x128``,
+``fakeram7_64x256`` and ``fakeram_256x64``, which are empty, because the kit
+provides these macros as abstracts only.
+
+The LEF abstract gives the outline (484.92 by 242.46 um), the signal pins on
+the layers of section 4.1, and VDD and VSS as pins on every M8 and M9 strap.
+M1 to M6, M8 and M9 are obstructed over the whole block. On M7 the
+obstruction leaves a channel 96 nm wide centred on each reserved track of
+section 4.2, which holds the SoC's wire and its spacing on either side.
+
+5.3 Timing views
+----------------
+
+Each Liberty model is written from the routed block with the libraries of its
+corner alone and the functional constraints, with propagated clocks and
+without the driving cells of the input ports. Only functional mode has a
+model, since scan shift runs at 100 MHz with 4 ns budgets. The models carry
+no on-chip variation, so the SoC must apply its own 5% cell derate to them.
+The clock pins carry the insertion delay of the block's tree, and the SoC's
+clock tree must take it as the delay of these pins. The input hold and output
+delay figures of the models hold only under that condition.
+
+The committed constraints take their port budgets from the mean clock arrival
+at the port registers, which a helper of the sign-off computes when a file is
+read on a layout. The hand-off constraints are those files as read on the
+routed block at SS and written out again. Each budget therefore names the
+clock pin of the register nearest the mean, and the files read without the
+helper. The SPEF serves every corner, because the kit has one set of
+extraction rules.
+
+The SRAM timing rests on abstract models that are characterized at the
+typical corner only, so every figure that depends on them, the SRAM paths in
+the Liberty models included, is an estimate.
+
+5.4 Pin order
+-------------
+
+``kdh_pins.csv`` has one row for each bit of each signal port, in the columns
+listed below. The supply pins are given in the LEF abstract only. Rows run
+west to east on the south and north edges, and south to north on the east
+and west edges.
+
+========== ==========================================================
+Column     Contents
+========== ==========================================================
+edge       south, east, north or west
+index      Position along the edge, counted from 1
+port       Port name
+direction  input or output
+layer      Layer of the pin shape
+x_um       x of the pin centre from the block's origin, in um
+y_um       y of the pin centre from the block's origin, in um
+========== ==========================================================
