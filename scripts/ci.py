@@ -308,10 +308,20 @@ def main():
                         help="run the whole sign-off in place of the function step")
     args = parser.parse_args()
 
+    # The whole sign-off reads the routed layout, so it follows the flow, and
+    # the clock balance then reads its extraction of each corner.
     steps = STEPS
     if args.signoff:
-        steps = [WHOLE_SIGNOFF if name == "function" else step
-                 for step in STEPS for name in [step[0]] if name != "early"]
+        steps = []
+        for step in STEPS:
+            if step[0] == "clock_balance":
+                step = ("clock_balance", 15, own_make("clock_balance", "check-clock-balance "
+                        "BALANCE_SPEF_SS=build/signoff/kdh/parasitics/SS.spef "
+                        "BALANCE_SPEF_FF=build/signoff/kdh/parasitics/FF.spef"))
+            if step[0] not in ("function", "early"):
+                steps.append(step)
+            if step[0] == "flow":
+                steps.append(WHOLE_SIGNOFF)
     limits = {name: minutes * MINUTE for name, minutes, _ in steps + [WHOLE_SIGNOFF]}
     limits.update(dict(args.timeout))
     if args.list:
