@@ -377,6 +377,14 @@ functional reset must follow a scan test. The scan ports stand in the RTL with
 their outputs tied low until stitching. The scan shift simulation checks each
 chain on the netlist.
 
+``scan_en`` reaches about 30,000 scan flip-flops and clock gates. The
+functional constraints hold it at 0, and repair passes over a constant net, so
+its buffer tree is built in steps of its own after the clock tree: repair with
+the case analysis lifted, then a split of every net of over 24 loads across more than
+60 um (or of more than 100 um) in two by location, then larger cells until
+each net's estimated slew is under half the 320 ps limit. The tree is then
+held as it stands.
+
 6 Floorplan
 ===========
 
@@ -595,22 +603,29 @@ uncertainty, 58 ps, against about 40 ps of clock-to-output from a register on
 the same clock. There are 5,442 such inputs, the address, data, write and chip
 enable of 34 macros of 256x128 (138 each), 2 of 64x256 (264 each) and 3 of
 256x64 (74 each), with the write masks tied. The SRAM clock pins hang on the
-register tree: the tree is built with each macro as a sink beside the
-registers of its channel, and the macro's clock pin then moves from its leaf
-to the input of that leaf's buffer. The macro is therefore clocked one tree
-stage, about 15 to 25 ps at FF, before the registers that drive its inputs.
-Stock repair would otherwise add 11,000 to 16,000 buffers.
+register tree. The tree builder gives each macro a leaf buffer of its own
+beside the macro and balances it with the registers. That leaf buffer then
+takes its input from the latest net of the free-running tree that clocks the
+macro at least 25 ps (at FF) before the earliest register that drives one of
+the macro's inputs, within 60 um of the leaf (120 um where nothing nearer is
+early enough), with at most two macro leaves on one tree net. The choice is
+checked on the estimated wires, and an earlier net is tried when the wire to
+the leaf leaves less than the 25 ps. Stock repair would otherwise add 11,000
+to 16,000 buffers.
 
 Clock roots. The two trees share no cell. A ``lite_clk`` tree matched at SS
 alone can arrive 20 to 30 ps early at FF and fail hold on the crossing bits.
 The roots are therefore balanced at the crossing registers at both corners.
-The ``lite_clk`` tree holds about 130 registers and comes out some 370 ps
-shorter than the core tree, so buffers of the core tree's cell family are put
-one at a time at its root until its mean latency at the crossing registers is
-within half a buffer delay of the core tree's at SS. Built from the same cells,
-the two agree at FF as well. The figure is the difference of the two mean
-latencies at the crossing registers; the skew between single pairs, which
-also holds the skew inside the core tree, is judged by sign-off's hold check.
+The ``lite_clk`` tree holds about 130 registers and comes out some 300 ps
+shorter than the core tree. Buffers are therefore put one at a time at its
+root. The core tree holds more wire than a chain of buffers, so it slows less
+from FF to SS, and a lite tree matched at one corner misses at the other (27.9
+ps apart at SS in run 008). Each buffer therefore takes the size and threshold
+flavour that leaves the worse of the two corners' differences smallest, and
+the chain stops when another buffer would not reduce it. The figure is the
+difference of the two mean latencies at the crossing registers; the skew
+between single pairs, which also holds the skew inside the core tree, is
+judged by sign-off's hold check.
 
 9 Late change readiness
 =======================

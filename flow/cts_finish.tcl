@@ -95,54 +95,156 @@ foreach name {u_rst_core.stage1 u_rst_lite.stage1} {
 }
 
 # ------------------------------------------------------------------------------
-# SRAM clock pins one stage up
+# SRAM clocks ahead of their input registers
 # ------------------------------------------------------------------------------
 
-# The tree hangs each macro on a leaf like a register. Moving the macro's
-# clock pin to the input net of its leaf buffer clocks it one stage before
-# the registers around it, which is the hold margin that the macro inputs
-# need beyond their clock-to-output.
-set root_net [[$block findBTerm clk] getNet]
-set lifted   {}
+# The tree hangs each macro on a leaf buffer of its own and balances it with
+# the registers, so the macro inputs need hold buffers for their 58 ps of
+# hold at FF against about 40 ps of clock-to-output (up to 12 a pin in run
+# 008). Each macro's leaf buffer stays beside the macro and takes its input
+# from the latest net of the free-running tree that clocks the macro at
+# least 25 ps (FF) before the earliest register behind its inputs, looking
+# 60 um around the leaf first and 120 um if nothing there is early enough.
+# A tree net takes two such leaves at most, and its driver the largest
+# buffer of the tree's family, so that the long branches do not slow it.
+# Moving the macro pin itself up the tree put 123 ps of wire in front of it.
+set sram_lead  25.0
+set sram_reach 60.0
+
+proc kdh_fast_arrival {pin} {
+  return [get_property $pin arrival_min_rise]
+}
+
+# Free-running tree: buffers from the clk port down to the first gate
+set tree_nets {}
+set frontier  [list [[$block findBTerm clk] getNet]]
+while {[llength $frontier] > 0} {
+  set next {}
+  foreach net $frontier {
+    lappend tree_nets $net
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+        lappend next [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  set frontier $next
+}
+
+set candidates {}
+foreach net $tree_nets {
+  set driver [kdh_driver $net]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set points {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {$found} {
+      lappend points $x $y
+    }
+  }
+  lappend candidates [list $net [$driver getName] $points]
+}
+set taken  {}
+set strong [[ord::get_db] findMaster BUFx16f_ASAP7_75t_R]
+puts "SRAM clock: [llength $candidates] nets of the free-running tree"
+
+set units [$block getDefUnits]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
+  set name [$inst getName]
   set pin  [$inst findITerm clk]
   set leaf [kdh_driver [$pin getNet]]
   if {$leaf eq "NULL" || ![string match BUF* [[$leaf getMaster] getName]]} {
-    utl::error FLW 911 "SRAM [$inst getName] is not on a buffered leaf of the tree."
+    utl::error FLW 911 "SRAM $name is not on a buffered leaf of the tree."
   }
-  set parent [[$leaf findITerm A] getNet]
 
-  # A parent whose driver stands far from the macro would carry a long
-  # branch with a slow edge (370 ps at two leaves in run 006); such a macro
-  # stays on its leaf.
-  set driver [kdh_driver $parent]
-  if {$driver ne "NULL"} {
-    set from [$driver getBBox]
-    set to   [$pin getBBox]
-    set reach [expr {(abs([$from xMin] - [$to xMin]) + abs([$from yMin] - [$to yMin])) / double([$block getDefUnits])}]
-    if {$reach > 60.0} {
-      puts [format "SRAM clock: %-52s stays on its leaf, parent driver %.0f um away" [$inst getName] $reach]
+  # A leaf shared with registers would move them too, so the macro gets a
+  # leaf of its own first.
+  if {[llength [[$pin getNet] getITerms]] > 2} {
+    set leaf [insert_buffer -load_pins [get_pins $name/clk] -buffer_cell BUFx16f_ASAP7_75t_R \
+                -buffer_name sram_clock -net_name sram_clock]
+    set leaf [$block findInst [get_full_name $leaf]]
+    lassign [$pin getAvgXY] found pin_x pin_y
+    $leaf setLocation $pin_x $pin_y
+    $leaf setPlacementStatus PLACED
+    estimate_parasitics -placement
+  }
+  set leaf_name [$leaf getName]
+  set leaf_delay [expr {[kdh_fast_arrival [get_pins $name/clk]] - [kdh_fast_arrival [get_pins $leaf_name/A]]}]
+  lassign [[$leaf findITerm A] getAvgXY] found leaf_x leaf_y
+
+  # Earliest register behind the macro's inputs
+  set earliest 1e9
+  foreach input [get_pins -of_objects [get_cells $name] -filter "direction == input"] {
+    if {[string match */clk [get_full_name $input]]} {
       continue
     }
+    foreach start [get_fanin -to $input -startpoints_only -flat] {
+      if {[string match */CLK [get_full_name $start]]} {
+        set earliest [expr {min($earliest, [kdh_fast_arrival $start])}]
+      }
+    }
   }
-  $pin disconnect
-  $pin connect $parent
-  lappend lifted $parent
-  puts [format "SRAM clock: %-52s from %-28s to %s" [$inst getName] [[[$leaf findITerm Y] getNet] getName] [$parent getName]]
-}
+  if {$earliest == 1e9} {
+    utl::error FLW 912 "SRAM $name has no register behind its inputs."
+  }
 
-# The parent nets now run to the macros' clock pins as well, and some came
-# out over the slew limit (430 ps against 320 in run 004). Their drivers take
-# the largest buffer of the tree's family.
-set strong [[ord::get_db] findMaster BUFx16f_ASAP7_75t_R]
-foreach net $lifted {
-  set driver [kdh_driver $net]
-  if {$driver ne "NULL" && [string match BUF* [[$driver getMaster] getName]]} {
-    $driver swapMaster $strong
+  # Latest tree net within reach of the leaf that is still early enough.
+  # The wire to the leaf comes on top of the net's arrival, so a choice that
+  # lands late is tried again with an earlier net.
+  set input  [$leaf findITerm A]
+  set latest [expr {$earliest - $sram_lead - $leaf_delay}]
+  set reach  $sram_reach
+  for {set attempt 0} {$attempt < 8} {incr attempt} {
+    set choice  NULL
+    set arrival -1e9
+    foreach candidate $candidates {
+      lassign $candidate net driver points
+      if {[dict exists $taken $net] && [dict get $taken $net] >= 2} {
+        continue
+      }
+      set net_arrival [kdh_fast_arrival [get_pins $driver/Y]]
+      if {$net_arrival > $latest || $net_arrival <= $arrival} {
+        continue
+      }
+      set near 1e9
+      foreach {x y} $points {
+        set near [expr {min($near, (abs($x - $leaf_x) + abs($y - $leaf_y)) / double($units))}]
+      }
+      if {$near <= $reach} {
+        set choice  $net
+        set arrival $net_arrival
+      }
+    }
+    if {$choice eq "NULL" && $reach < 2 * $sram_reach} {
+      set reach [expr {2 * $sram_reach}]
+      continue
+    }
+    if {$choice eq "NULL"} {
+      break
+    }
+    $input disconnect
+    $input connect $choice
+    set driver [kdh_driver $choice]
+    if {[string match BUF* [[$driver getMaster] getName]]} {
+      $driver swapMaster $strong
+    }
+    estimate_parasitics -placement
+    set lead [expr {$earliest - [kdh_fast_arrival [get_pins $name/clk]]}]
+    puts [format "SRAM clock: %-52s try %-24s at %.1f ps, %.1f ps ahead" $name [$choice getName] $arrival $lead]
+    if {$lead >= $sram_lead} {
+      break
+    }
+    set latest [expr {$arrival - ($sram_lead - $lead)}]
   }
+  dict incr taken [$input getNet]
+  puts [format "SRAM clock: %-52s leaf %-20s on %-24s %.1f ps ahead of its registers (FF)" \
+    $name $leaf_name [[$input getNet] getName] [expr {$earliest - [kdh_fast_arrival [get_pins $name/clk]]}]]
 }
 estimate_parasitics -placement
 
@@ -174,7 +276,8 @@ foreach {launch capture} {lite_clk clk clk lite_clk} {
                   -path_delay min -group_path_count 5000 -endpoint_path_count 1] {
     set start [get_property $path startpoint]
     set end   [get_property $path endpoint_clock_pin]
-    if {[llength [get_cells -quiet -of_objects $start]] == 0 || [llength $end] == 0} {
+    set cell  [get_cells -quiet -of_objects $start]
+    if {[llength $cell] == 0 || [get_full_name $cell] eq "" || [llength $end] == 0} {
       continue
     }
     set from [get_full_name [kdh_clock_pin $start]]
@@ -192,26 +295,69 @@ set lite_pins [get_pins [lsort -unique $lite_pins]]
 set core_pins [get_pins [lsort -unique $core_pins]]
 puts "lite_clk balance: [llength $lite_pins] lite and [llength $core_pins] core crossing registers"
 
-# One buffer at a time after the port, until the slow-corner difference is
-# under half a buffer delay and the lite tree is no earlier at the fast
-# corner. The routed core tree came out 7 ps (SS) and 15 ps (FF) later than
-# these estimates in run 005, with the lite tree almost unchanged, so the
-# lite tree is built to the core tree's estimated latency at FF.
+# Buffers go in one at a time after the port. The core tree holds more wire
+# than the lite tree, so it slows less from FF to SS than a chain of buffers
+# does: run 009 balanced at SS came out 11.5 ps apart at FF with one flavour.
+# Each buffer therefore takes the size and threshold flavour that leaves the
+# worse corner's difference smallest, and one that helps neither corner is
+# taken out again.
+proc kdh_worst_gap {core_pins lite_pins} {
+  set worst 0.0
+  foreach corner {slow fast} {
+    set gap   [expr {[kdh_mean_latency $core_pins $corner] - [kdh_mean_latency $lite_pins $corner]}]
+    set worst [expr {max($worst, abs($gap))}]
+  }
+  return $worst
+}
+
+set flavours {}
+foreach size {BUFx2 BUFx3 BUFx4 BUFx6f BUFx10} {
+  foreach flavour {R L SL} {
+    lappend flavours ${size}_ASAP7_75t_$flavour
+  }
+}
 set lite_root [get_nets -of_objects [get_ports lite_clk]]
 set delays    0
-set gap       [expr {[kdh_mean_latency $core_pins slow] - [kdh_mean_latency $lite_pins slow]}]
-set fast_gap  [expr {[kdh_mean_latency $core_pins fast] - [kdh_mean_latency $lite_pins fast]}]
-set step      20.0
-while {($gap > $step / 2 || $fast_gap > 0) && $delays < 40} {
+set padding   {}
+set worst     [kdh_worst_gap $core_pins $lite_pins]
+while {$delays < 40} {
   set delay [insert_buffer -net $lite_root -buffer_cell BUFx10_ASAP7_75t_R \
                -buffer_name lite_clk_delay -net_name lite_clk_delay]
-  set_dont_touch $delay
-  incr delays
+  set cell  [$block findInst [get_full_name $delay]]
+  set best  {}
+  set least 1e9
+  foreach flavour $flavours {
+    $cell swapMaster [[ord::get_db] findMaster $flavour]
+    estimate_parasitics -placement
+    set trial [kdh_worst_gap $core_pins $lite_pins]
+    if {$trial < $least} {
+      set best  $flavour
+      set least $trial
+    }
+  }
+  if {$least >= $worst} {
+    set output [[$cell findITerm Y] getNet]
+    set input  [[$cell findITerm A] getNet]
+    foreach iterm [$output getITerms] {
+      if {[$iterm getInst] ne $cell} {
+        $iterm disconnect
+        $iterm connect $input
+      }
+    }
+    odb::dbInst_destroy $cell
+    odb::dbNet_destroy $output
+    estimate_parasitics -placement
+    break
+  }
+  $cell swapMaster [[ord::get_db] findMaster $best]
   estimate_parasitics -placement
-  set new_gap [expr {[kdh_mean_latency $core_pins slow] - [kdh_mean_latency $lite_pins slow]}]
-  set step     [expr {$gap - $new_gap}]
-  set gap      $new_gap
-  set fast_gap [expr {[kdh_mean_latency $core_pins fast] - [kdh_mean_latency $lite_pins fast]}]
+  lappend padding $cell
+  incr delays
+  set worst $least
+  puts [format "lite_clk balance: buffer %d %s, worse corner %.1f ps apart" $delays $best $worst]
+}
+foreach cell $padding {
+  $cell setDoNotTouch 1
 }
 foreach corner {slow fast} {
   puts [format "lite_clk balance: %d buffers, %s: core %.1f ps, lite %.1f ps" $delays $corner \
@@ -225,11 +371,127 @@ foreach corner {slow fast} {
 # The scan_en tree and the new port and chain nets are buffered for slew
 # and load before timing repair, with the flow's margins. Repair passes over
 # a net held constant, and the functional SDC holds scan_en at 0, so the case
-# analysis is lifted for this step alone: the scan_en tree came out at 434 ps
-# against the 320 ps limit in run 007.
+# analysis is lifted for this step.
 unset_case_analysis [get_ports scan_en]
 repair_design_helper
+
+# The scan_en tree then takes larger cells until each of its nets has a slew
+# under half the 320 ps limit, and is held as it stands. Later repair saw a
+# constant net, moved loads between its buffers and sized them down, and
+# the routed tree reached 446 ps at SS in run 008 and 485 ps with the cells
+# alone held.
+set scan_tree {}
+set frontier  [list [[$block findBTerm scan_en] getNet]]
+while {[llength $frontier] > 0} {
+  set next {}
+  foreach net $frontier {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+        lappend scan_tree $inst
+        lappend next [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  set frontier $next
+}
+
+# Nets of the tree with many loads over a long span came out with more than
+# twice the slew of their estimate once routed (351 ps at 32 loads over
+# 94 um in run 009), and a larger driver does not mend a resistive wire. Such
+# nets (over 24 loads across more than 60 um, or more than 100 um) are split
+# in two by location, three times over at most.
+set split_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+set splits 0
+for {set pass 0} {$pass < 3} {incr pass} {
+  set nets [list [[$block findBTerm scan_en] getNet]]
+  foreach inst $scan_tree {
+    lappend nets [[$inst findITerm Y] getNet]
+  }
+  foreach net $nets {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        lappend loads [list $iterm $x $y]
+      }
+    }
+    set xs [lmap load $loads {lindex $load 1}]
+    set ys [lmap load $loads {lindex $load 2}]
+    if {[llength $loads] < 2} {
+      continue
+    }
+    set width  [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / double($units)}]
+    set height [expr {([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($units)}]
+    if {([llength $loads] <= 24 || $width + $height <= 60.0) && $width + $height <= 100.0} {
+      continue
+    }
+    set axis   [expr {$width >= $height ? 1 : 2}]
+    set loads  [lsort -integer -index $axis $loads]
+    set middle [expr {[llength $loads] / 2}]
+    foreach half [list [lrange $loads 0 [expr {$middle - 1}]] [lrange $loads $middle end]] {
+      incr splits
+      set buffer [odb::dbInst_create $block $split_master "scan_en_split_$splits"]
+      set branch [odb::dbNet_create $block "scan_en_split_$splits"]
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $branch
+      set sum_x 0
+      set sum_y 0
+      foreach load $half {
+        lassign $load iterm x y
+        $iterm disconnect
+        $iterm connect $branch
+        incr sum_x $x
+        incr sum_y $y
+      }
+      $buffer setLocation [expr {$sum_x / [llength $half]}] [expr {$sum_y / [llength $half]}]
+      $buffer setPlacementStatus PLACED
+      lappend scan_tree $buffer
+    }
+  }
+}
+puts "scan_en tree: $splits buffers added where a net was long or had many loads"
+estimate_parasitics -placement
+
+set ladders {
+  BUF {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+  INV {INVxp33 INVxp67 INVx1 INVx2 INVx3 INVx4 INVx5 INVx6 INVx8 INVx11 INVx13}
+}
+for {set round 0} {$round < 10} {incr round} {
+  set resized 0
+  foreach inst $scan_tree {
+    set output [get_pins [$inst getName]/Y]
+    if {[get_property $output slew_max] <= 160.0} {
+      continue
+    }
+    regexp {^(BUF|INV)(x[0-9a-z]+)_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> kind size flavour
+    set ladder [dict get $ladders $kind]
+    set step   [lsearch $ladder $kind$size]
+    if {$step < 0} {
+      utl::error FLW 913 "scan_en tree cell [$inst getName] is a [[$inst getMaster] getName], not on the size ladder."
+    }
+    foreach larger [lrange $ladder [expr {$step + 1}] end] {
+      set master [[ord::get_db] findMaster ${larger}_ASAP7_75t_$flavour]
+      if {$master ne "NULL"} {
+        $inst swapMaster $master
+        incr resized
+        break
+      }
+    }
+  }
+  estimate_parasitics -placement
+  puts "scan_en tree: round $round, $resized cells one size up"
+  if {$resized == 0} {
+    break
+  }
+}
+foreach inst $scan_tree {
+  $inst setDoNotTouch 1
+  [[$inst findITerm A] getNet] setDoNotTouch 1
+  [[$inst findITerm Y] getNet] setDoNotTouch 1
+}
 set_case_analysis 0 [get_ports scan_en]
+puts "scan_en tree: [llength $scan_tree] buffers and inverters held with their nets"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 repair_timing_helper
