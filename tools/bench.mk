@@ -19,3 +19,30 @@ export XPROP_SIM = poppy sim --threads 1 --build-threads 1 --timescale 1ns/1ps -
 .PHONY: xprop
 xprop:
 	python3 scripts/xprop.py --out $(XPROP_OUT) --seed $(XPROP_SEED) $(foreach file,$(XPROP_SWAP),--swap $(file))
+
+# ------------------------------------------------------------------------------
+# Bench runs with the unit assertions bound in
+# ------------------------------------------------------------------------------
+
+# tb/kdh_unit_check.sv binds assertions into kdh_lanes and kdh_peak. The
+# sign-off bench may not reach inside the design, so these runs are made
+# apart from it, and each must end with BENCH PASS.
+UNIT_CHECK_OUT   ?= build/unit_check
+UNIT_CHECK_RUNS  ?= workload frames peaks backpressure random,1 core_reset,2 lite_reset,3 \
+                    both_resets,4 weights resize regs arithmetic
+UNIT_CHECK_CELLS  = $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_, \
+                    AO_RVT_TT_201020.v INVBUF_RVT_TT_201020.v SEQ_RVT_TT_220101.v)
+
+.PHONY: unit-check
+unit-check:
+	mkdir -p $(UNIT_CHECK_OUT)
+	python3 -c 'import json; d = json.load(open("design.json")); print("\n".join(d["files"] + d["bench"]["files"] + ["tb/kdh_unit_check.sv"]))' > $(UNIT_CHECK_OUT)/files.f
+	for run in $(UNIT_CHECK_RUNS); do \
+	  test=$${run%%,*}; seed=$${run#*,}; [ "$$seed" = "$$run" ] && seed=1; \
+	  poppy sim --threads 1 --build-threads 4 --timescale 1ns/1ps -nospecify --top kdh_tb \
+	    $(UNIT_CHECK_CELLS) rtl/macros/*.sv -f $(UNIT_CHECK_OUT)/files.f \
+	    +test=$$test +seed=$$seed +period_ns=0.68 > $(UNIT_CHECK_OUT)/$$test.log 2>&1; \
+	  tail -n 1 $(UNIT_CHECK_OUT)/$$test.log | grep -qx 'BENCH PASS' \
+	    || { echo "unit-check: run $$test failed, see $(UNIT_CHECK_OUT)/$$test.log"; exit 1; }; \
+	done
+	@echo "unit-check: all runs passed"
