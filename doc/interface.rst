@@ -172,6 +172,17 @@ otherwise be overwritten, so no record is lost under any pattern of
 another of the same size may be offered at once; its positions enter at the
 pace at which the previous frame's last row is finished.
 
+A keypoint record waits from its decision until its last beat is accepted. A
+waiting keypoint record of centre (x, y), the one on the bus included, can
+hold up the start of centre (x, y+2) and of every centre after it in raster
+order, but never of a centre before it. For this rule, row r of a frame that
+follows at the same size counts as row H + r. The number of waiting records
+holds up no start while at most three wait in addition to the one on the bus,
+end-of-frame records included. A fourth can hold up every further start.
+Until a centre is held up, the head takes the input of every centre before
+it. Centre (x, y) needs the positions up to (x+1, y+1), or up to (W-1, y+1)
+for x = W-1.
+
 4 Keypoint records
 ==================
 
@@ -279,7 +290,7 @@ staging line; the write to the last word of the line (offset 60) stores the
 whole staging line into the memory. Software therefore writes the 16 words of
 a line in any order, the word at offset 60 last. Words of the staging line
 that were not written since the last store keep the values of the last write
-to that word offset.
+carried out to that word offset.
 
 A write to a weight memory is carried out only while the head is idle, and
 is then answered OKAY. At any other time it is answered SLVERR and changes
