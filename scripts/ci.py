@@ -269,6 +269,7 @@ STEPS = [
                                    "--placed build/kdh/final.def --floorplan build/kdh/floorplan.def")),
     ("scan_shift", 15, own_make("scan_shift", "scan-shift NETLIST=build/kdh/final.v")),
     ("xprop", 10, own_make("xprop", "xprop")),
+    ("unit_check", 10, own_make("unit_check", "unit-check")),
     ("operand_latency", 10, own_make("operand_latency", "check-operand-latency")),
     ("requant_slack", 10, own_make("requant_slack", "check-requant-slack")),
     ("hold_buffers", 15, own_make("hold_buffers", "check-hold-buffers")),
