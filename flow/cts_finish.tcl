@@ -256,106 +256,95 @@ estimate_parasitics -placement
 # than the core tree. Buffers at its root bring its latency at the crossing
 # registers to that of the core registers they talk to, so that hold across
 # the crossing needs no padding.
-proc kdh_mean_latency {pins corner} {
-  set property [expr {$corner eq "slow" ? "arrival_max_rise" : "arrival_min_rise"}]
-  set sum 0.0
-  foreach pin $pins {
-    set sum [expr {$sum + [get_property $pin $property]}]
-  }
-  return [expr {$sum / [llength $pins]}]
-}
-
-proc kdh_clock_pin {pin} {
-  return [get_pins [get_full_name [get_cells -of_objects $pin]]/CLK]
-}
-
-set lite_pins {}
-set core_pins {}
-foreach {launch capture} {lite_clk clk clk lite_clk} {
-  foreach path [find_timing_paths -from [get_clocks $launch] -to [get_clocks $capture] \
-                  -path_delay min -group_path_count 5000 -endpoint_path_count 1] {
-    set start [get_property $path startpoint]
-    set end   [get_property $path endpoint_clock_pin]
-    set cell  [get_cells -quiet -of_objects $start]
-    if {[llength $cell] == 0 || [get_full_name $cell] eq "" || [llength $end] == 0} {
-      continue
-    }
-    set from [get_full_name [kdh_clock_pin $start]]
-    set to   [get_full_name $end]
-    if {$launch eq "clk"} {
-      lappend core_pins $from
-      lappend lite_pins $to
-    } else {
-      lappend lite_pins $from
-      lappend core_pins $to
-    }
-  }
-}
-set lite_pins [get_pins [lsort -unique $lite_pins]]
-set core_pins [get_pins [lsort -unique $core_pins]]
+source [file join [file dirname [info script]] crossing_pins.tcl]
+lassign [kdh_crossing_pins] lite_pins core_pins
 puts "lite_clk balance: [llength $lite_pins] lite and [llength $core_pins] core crossing registers"
 
-# Buffers go in one at a time after the port. The core tree holds more wire
-# than the lite tree, so it slows less from FF to SS than a chain of buffers
-# does: run 009 balanced at SS came out 11.5 ps apart at FF with one flavour.
-# Each buffer therefore takes the size and threshold flavour that leaves the
-# worse corner's difference smallest, and one that helps neither corner is
-# taken out again.
-proc kdh_worst_gap {core_pins lite_pins} {
-  set worst 0.0
-  foreach corner {slow fast} {
-    set gap   [expr {[kdh_mean_latency $core_pins $corner] - [kdh_mean_latency $lite_pins $corner]}]
-    set worst [expr {max($worst, abs($gap))}]
-  }
-  return $worst
-}
-
+# Buffers go in a chain after the port. The core tree holds more wire than
+# the lite tree, so it slows less from FF to SS than a chain of buffers does:
+# with one flavour, trees matched at SS came out 11.5 ps apart at FF in a
+# trial for run 009. The chain therefore mixes sizes and threshold flavours,
+# whose steps at each corner differ, to bring both corners together.
+#
+# The clock-balance check reads each corner in a session of its own, on late
+# arrivals and on sign-off's extraction. On run 009 its differences (core
+# minus lite) came out 4.8 ps lower at SS and 5.9 ps higher at FF than this
+# session's estimate, which itself held within 1.5 ps through routing, so
+# the chain aims at the estimate plus these offsets.
+set lite_offsets {-4.8 5.9}
 set flavours {}
 foreach size {BUFx2 BUFx3 BUFx4 BUFx6f BUFx10} {
   foreach flavour {R L SL} {
     lappend flavours ${size}_ASAP7_75t_$flavour
   }
 }
-set lite_root [get_nets -of_objects [get_ports lite_clk]]
-set delays    0
-set padding   {}
-set worst     [kdh_worst_gap $core_pins $lite_pins]
-while {$delays < 40} {
-  set delay [insert_buffer -net $lite_root -buffer_cell BUFx10_ASAP7_75t_R \
-               -buffer_name lite_clk_delay -net_name lite_clk_delay]
-  set cell  [$block findInst [get_full_name $delay]]
-  set best  {}
-  set least 1e9
-  foreach flavour $flavours {
-    $cell swapMaster [[ord::get_db] findMaster $flavour]
-    estimate_parasitics -placement
-    set trial [kdh_worst_gap $core_pins $lite_pins]
-    if {$trial < $least} {
-      set best  $flavour
-      set least $trial
-    }
+proc kdh_gap_pair {core_pins lite_pins offsets} {
+  lmap corner {slow fast} offset $offsets {
+    expr {[kdh_mean_latency $core_pins $corner] - [kdh_mean_latency $lite_pins $corner] + $offset}
   }
-  if {$least >= $worst} {
-    set output [[$cell findITerm Y] getNet]
-    set input  [[$cell findITerm A] getNet]
-    foreach iterm [$output getITerms] {
-      if {[$iterm getInst] ne $cell} {
-        $iterm disconnect
-        $iterm connect $input
+}
+
+proc kdh_lite_buffer {master} {
+  set root  [get_nets -of_objects [get_ports lite_clk]]
+  set delay [insert_buffer -net $root -buffer_cell $master \
+               -buffer_name lite_clk_delay -net_name lite_clk_delay]
+  estimate_parasitics -placement
+  return [[ord::get_db_block] findInst [get_full_name $delay]]
+}
+
+# The first buffer drives the tree. A probe in front of it then measures what
+# one more buffer of each flavour adds at each corner, and is taken out.
+set padding [list [kdh_lite_buffer BUFx10_ASAP7_75t_R]]
+lassign [kdh_gap_pair $core_pins $lite_pins $lite_offsets] base_slow base_fast
+set probe [kdh_lite_buffer BUFx4_ASAP7_75t_R]
+set steps {}
+foreach flavour $flavours {
+  $probe swapMaster [[ord::get_db] findMaster $flavour]
+  estimate_parasitics -placement
+  lassign [kdh_gap_pair $core_pins $lite_pins $lite_offsets] slow fast
+  dict set steps $flavour [list [expr {$base_slow - $slow}] [expr {$base_fast - $fast}]]
+}
+set output [[$probe findITerm Y] getNet]
+set input  [[$probe findITerm A] getNet]
+foreach iterm [$output getITerms] {
+  if {[$iterm getInst] ne $probe} {
+    $iterm disconnect
+    $iterm connect $input
+  }
+}
+odb::dbInst_destroy $probe
+odb::dbNet_destroy $output
+estimate_parasitics -placement
+
+# The mix of at most two flavours, 40 buffers in all, whose summed steps
+# leave the worse corner nearest zero
+set least 1e9
+set plan  {}
+foreach first $flavours {
+  foreach second [lrange $flavours [lsearch $flavours $first] end] {
+    lassign [dict get $steps $first] first_slow first_fast
+    lassign [dict get $steps $second] second_slow second_fast
+    for {set count 0} {$count <= 40} {incr count} {
+      for {set other 0} {$count + $other <= 40} {incr other} {
+        set slow  [expr {$base_slow - $count * $first_slow - $other * $second_slow}]
+        set fast  [expr {$base_fast - $count * $first_fast - $other * $second_fast}]
+        set worst [expr {max(abs($slow), abs($fast))}]
+        if {$worst < $least} {
+          set least $worst
+          set plan  [concat [lrepeat $count $first] [lrepeat $other $second]]
+        }
       }
     }
-    odb::dbInst_destroy $cell
-    odb::dbNet_destroy $output
-    estimate_parasitics -placement
-    break
   }
-  $cell swapMaster [[ord::get_db] findMaster $best]
-  estimate_parasitics -placement
-  lappend padding $cell
-  incr delays
-  set worst $least
-  puts [format "lite_clk balance: buffer %d %s, worse corner %.1f ps apart" $delays $best $worst]
 }
+puts [format "lite_clk balance: plan of %d more buffers, worse corner %.1f ps apart expected" \
+  [llength $plan] $least]
+foreach flavour $plan {
+  lappend padding [kdh_lite_buffer $flavour]
+}
+set delays [llength $padding]
+puts [format "lite_clk balance: worse corner %.1f ps apart with the offsets" \
+  [kdh_worst_gap $core_pins $lite_pins $lite_offsets]]
 foreach cell $padding {
   $cell setDoNotTouch 1
 }

@@ -1,0 +1,50 @@
+# ==============================================================================
+# crossing_pins.tcl    Clock pins of the clk and lite_clk crossings
+# ==============================================================================
+
+proc kdh_mean_latency {pins corner} {
+  set property [expr {$corner eq "slow" ? "arrival_max_rise" : "arrival_min_rise"}]
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin $property]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+# Worse of the two corners' differences, each with an offset added
+proc kdh_worst_gap {core_pins lite_pins {offsets {0.0 0.0}}} {
+  set worst 0.0
+  foreach corner {slow fast} offset $offsets {
+    set gap   [expr {[kdh_mean_latency $core_pins $corner] - [kdh_mean_latency $lite_pins $corner] + $offset}]
+    set worst [expr {max($worst, abs($gap))}]
+  }
+  return $worst
+}
+
+# Registers at both ends of every path between the two clocks, as lists of
+# lite and core clock pins
+proc kdh_crossing_pins {} {
+  set lite_pins {}
+  set core_pins {}
+  foreach {launch capture} {lite_clk clk clk lite_clk} {
+    foreach path [find_timing_paths -from [get_clocks $launch] -to [get_clocks $capture] \
+                    -path_delay min -group_path_count 5000 -endpoint_path_count 1] {
+      set start [get_property $path startpoint]
+      set end   [get_property $path endpoint_clock_pin]
+      set cell  [get_cells -quiet -of_objects $start]
+      if {[llength $cell] == 0 || [get_full_name $cell] eq "" || [llength $end] == 0} {
+        continue
+      }
+      set from [get_full_name $cell]/CLK
+      set to   [get_full_name $end]
+      if {$launch eq "clk"} {
+        lappend core_pins $from
+        lappend lite_pins $to
+      } else {
+        lappend lite_pins $from
+        lappend core_pins $to
+      }
+    }
+  }
+  return [list [get_pins [lsort -unique $lite_pins]] [get_pins [lsort -unique $core_pins]]]
+}
