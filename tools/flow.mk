@@ -47,7 +47,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
          KDH_NETLIST=$(abspath $(KDH_NETLIST)) KDH_SDC=$(abspath $(KDH_SDC)) \
          KDH_MARGINS=$(abspath $(KDH_MARGINS)) \
          POST_DETAIL_ROUTE_TCL=$(abspath tools/route_repair.tcl) \
-         CTS_ARGS='-sink_clustering_enable -no_inverters' \
+         CTS_ARGS='-sink_clustering_enable -no_inverters -latency_as_skew' \
          DONT_USE_CELLS='$(ORFS_DONT_USE)' \
          -o $(ORFS_RESULTS)/1_2_yosys.v -o $(ORFS_RESULTS)/1_2_yosys.sdc
 
