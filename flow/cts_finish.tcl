@@ -193,6 +193,12 @@ foreach inst [$block getInsts] {
   if {$earliest == 1e9} {
     utl::error FLW 912 "SRAM $name has no register behind its inputs."
   }
+  set lead [expr {$earliest - [kdh_fast_arrival [get_pins $name/clk]]}]
+  if {$lead >= $sram_lead} {
+    puts [format "SRAM clock: %-52s %.1f ps ahead of its registers (FF) from the tree" $name $lead]
+    dict incr taken [[$leaf findITerm A] getNet]
+    continue
+  }
 
   # Latest tree net within reach of the leaf that is still early enough.
   # The wire to the leaf comes on top of the net's arrival, so a choice that
@@ -266,14 +272,16 @@ puts "lite_clk balance: [llength $lite_pins] lite and [llength $core_pins] core 
 # trial for run 009. The chain therefore mixes sizes and threshold flavours,
 # whose steps at each corner differ, to bring both corners together.
 #
-# The clock-balance check reads each corner in a session of its own, on late
-# arrivals and on sign-off's extraction. On run 009 its differences (core
-# minus lite) came out 4.8 ps lower at SS and 5.9 ps higher at FF than this
-# session's estimate, which itself held within 1.5 ps through routing, so
-# the chain aims at the estimate plus these offsets.
-set lite_offsets {-4.8 5.9}
+# The clock-balance check reads each corner in a session of its own, on the
+# late arrivals at every crossing register. On the routed wires of run 012
+# its differences (core minus lite) came out 0.1 ps lower at SS and 2.8 ps
+# higher at FF than this session's view, so the chain aims at the view plus
+# these offsets, and the routed chain is trimmed once more (lite_trim.tcl).
+# Smaller buffers drifted by up to 12 ps once routed, so the chain is built
+# from BUFx4 and larger.
+set lite_offsets {-0.1 2.8}
 set flavours {}
-foreach size {BUFx2 BUFx3 BUFx4 BUFx6f BUFx10} {
+foreach size {BUFx4 BUFx6f BUFx10} {
   foreach flavour {R L SL} {
     lappend flavours ${size}_ASAP7_75t_$flavour
   }
@@ -511,3 +519,9 @@ report_checks -corner slow -path_delay max -group_path_count 8 -endpoint_path_co
   -fields {slew capacitance fanout} -digits 1 > $reports/cts_paths.rpt
 report_checks -corner fast -path_delay min -group_path_count 8 -endpoint_path_count 1 \
   -digits 1 > $reports/cts_hold_paths.rpt
+
+# ------------------------------------------------------------------------------
+# Extraction
+# ------------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] via_resistance.tcl]

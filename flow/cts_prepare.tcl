@@ -1,7 +1,17 @@
 # ==============================================================================
-# cts_prepare.tcl    Clock wire model before the tree
+# cts_prepare.tcl    Clock wire model and SRAM clock lead before the tree
 # ==============================================================================
 
 # The platform estimates clock wires at 51 ohm/um. The tree is routed on M4
 # to M7, and M5 is the layer it mostly takes.
 set_wire_rc -clock -layer M5
+
+# Each macro input needs 58 ps of hold at FF against about 40 ps of
+# clock-to-output, so the SRAM clock pins are asked to arrive 25 ps ahead of
+# the registers. The tree builds this latency as skew and then drops it from
+# the constraints.
+set sram_clocks [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram*"] -filter "direction == input && name == clk"]
+if {[llength $sram_clocks] != 39} {
+  utl::error FLW 916 "Found [llength $sram_clocks] SRAM clock pins, not 39."
+}
+set_clock_latency -25 $sram_clocks

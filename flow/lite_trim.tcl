@@ -1,0 +1,95 @@
+# ==============================================================================
+# lite_trim.tcl    lite_clk padding flavours on the routed wires
+# ==============================================================================
+
+# The padding chain is planned on estimated wires, and once routed it moved
+# by up to 12 ps against the core tree (run 012). The clock-balance check is
+# therefore run on the routed wires, and its difference at each corner
+# against this session's view is held as an offset. Each padding buffer then
+# keeps its size and takes the threshold flavour that leaves the worse
+# corner's difference smallest, one buffer at a time, as long as timing
+# holds. A flavour shares its footprint and pins, so no wire moves.
+source [file join [file dirname [info script]] crossing_pins.tcl]
+
+set project [file normalize [file join [file dirname [info script]] ..]]
+
+# Mean clk minus mean lite_clk arrival at SS and FF, from the check
+proc kdh_checked_gaps {project database spef} {
+  set gaps {}
+  foreach corner {SS FF} {
+    set report [file rootname $database]_balance_$corner.rpt
+    catch {
+      exec env CHECK_DB=$database CHECK_SDC=$::env(KDH_SDC) CHECK_SPEF=$spef CHECK_CORNER=$corner \
+        [info nameofexecutable] -exit -no_init $project/scripts/check_clock_balance.tcl > $report 2>@1
+    }
+    # Only the check's figures are used here, not its verdict
+    catch {exec python3 $project/scripts/check_clock_balance.py $report} summary
+    if {![regexp {mean arrival +clk ([0-9.]+)} $summary -> core] ||
+        ![regexp {mean arrival +lite_clk ([0-9.]+)} $summary -> lite]} {
+      utl::error FLW 915 "The clock-balance check gave no mean arrivals at $corner: $summary"
+    }
+    lappend gaps [expr {$core - $lite}]
+  }
+  return $gaps
+}
+
+proc kdh_view_gaps {core_pins lite_pins} {
+  lmap corner {slow fast} {
+    expr {[kdh_mean_latency $core_pins $corner] - [kdh_mean_latency $lite_pins $corner]}
+  }
+}
+
+set block [ord::get_db_block]
+set spef  [file join $::env(RESULTS_DIR) lite_trim.spef]
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $spef
+read_spef -corner slow $spef
+read_spef -corner fast $spef
+
+lassign [kdh_crossing_pins] lite_pins core_pins
+set padding {}
+foreach inst [$block getInsts] {
+  if {[string match lite_clk_delay* [$inst getName]]} {
+    lappend padding $inst
+  }
+}
+if {[llength $padding] == 0} {
+  utl::error FLW 914 "No lite_clk padding buffer in the routed design."
+}
+
+set database [file join $::env(RESULTS_DIR) lite_trim.odb]
+write_db $database
+set offsets {}
+foreach checked [kdh_checked_gaps $project $database $spef] view [kdh_view_gaps $core_pins $lite_pins] {
+  lappend offsets [expr {$checked - $view}]
+}
+set worst [kdh_worst_gap $core_pins $lite_pins $offsets]
+puts [format "lite_clk trim: %d buffers, offsets %s, worse corner %.1f ps apart before" \
+  [llength $padding] $offsets $worst]
+
+# A flavour that costs setup or hold below the repaired layout's, or below
+# zero, is not taken.
+set setup_floor [expr {min(0.0, [worst_slack -max])}]
+set hold_floor  [expr {min(0.0, [worst_slack -min])}]
+for {set pass 0} {$pass < 2} {incr pass} {
+  foreach inst $padding {
+    regexp {^(.*_ASAP7_75t_)[A-Z]+$} [[$inst getMaster] getName] -> stem
+    set best [$inst getMaster]
+    $inst setDoNotTouch 0
+    foreach flavour {R L SL} {
+      $inst swapMaster [[ord::get_db] findMaster ${stem}$flavour]
+      set trial [kdh_worst_gap $core_pins $lite_pins $offsets]
+      if {$trial < $worst - 0.05 && [worst_slack -max] >= $setup_floor && [worst_slack -min] >= $hold_floor} {
+        set best  [$inst getMaster]
+        set worst $trial
+      }
+    }
+    $inst swapMaster $best
+    $inst setDoNotTouch 1
+  }
+}
+write_db $database
+lassign [kdh_checked_gaps $project $database $spef] slow fast
+puts [format "lite_clk trim: worse corner %.1f ps apart expected, check %.1f ps SS and %.1f ps FF after" \
+  $worst $slow $fast]
+file delete $database
