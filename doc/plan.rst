@@ -602,30 +602,35 @@ Hold into the SRAMs. Each macro input needs 50 ps of hold at FF and 8 ps of
 uncertainty, 58 ps, against about 40 ps of clock-to-output from a register on
 the same clock. There are 5,442 such inputs, the address, data, write and chip
 enable of 34 macros of 256x128 (138 each), 2 of 64x256 (264 each) and 3 of
-256x64 (74 each), with the write masks tied. The SRAM clock pins hang on the
-register tree. The tree builder gives each macro a leaf buffer of its own
-beside the macro and balances it with the registers. That leaf buffer then
-takes its input from the latest net of the free-running tree that clocks the
-macro at least 25 ps (at FF) before the earliest register that drives one of
-the macro's inputs, within 60 um of the leaf (120 um where nothing nearer is
+256x64 (74 each), with the write masks tied. Stock repair would meet this with
+11,000 to 16,000 buffers. The SRAM clock pins therefore hang on the register
+tree, and before the tree is built each macro clock pin is given a latency of
+-25 ps, which the tree builder turns into skew: the macros are clocked about
+25 ps (at FF) before the registers around them. The tree gives each macro a
+leaf buffer of its own beside the macro. Where a macro still comes out less
+than 25 ps ahead of the earliest register that drives one of its inputs, its
+leaf buffer takes its input from the latest net of the free-running tree that
+gives the 25 ps, within 60 um of the leaf (120 um where nothing nearer is
 early enough), with at most two macro leaves on one tree net. The choice is
 checked on the estimated wires, and an earlier net is tried when the wire to
-the leaf leaves less than the 25 ps. Stock repair would otherwise add 11,000
-to 16,000 buffers.
+the leaf leaves less than the 25 ps.
 
 Clock roots. The two trees share no cell. A ``lite_clk`` tree matched at SS
 alone can arrive 20 to 30 ps early at FF and fail hold on the crossing bits.
 The roots are therefore balanced at the crossing registers at both corners.
-The ``lite_clk`` tree holds about 130 registers and comes out some 300 ps
-shorter than the core tree. Buffers are therefore put one at a time at its
-root. The core tree holds more wire than a chain of buffers, so it slows less
-from FF to SS, and a lite tree matched at one corner misses at the other (27.9
-ps apart at SS in run 008). Each buffer therefore takes the size and threshold
-flavour that leaves the worse of the two corners' differences smallest, and
-the chain stops when another buffer would not reduce it. The figure is the
-difference of the two mean latencies at the crossing registers; the skew
-between single pairs, which also holds the skew inside the core tree, is
-judged by sign-off's hold check.
+The ``lite_clk`` tree holds about 130 registers and comes out some 350 ps
+shorter than the core tree, so a chain of buffers is put at its root. The core
+tree holds more wire than a chain of buffers, so it slows less from FF to SS,
+and a chain of one cell matched at one corner misses at the other (27.9 ps
+apart at SS in run 008). The chain therefore mixes two sizes or threshold
+flavours (BUFx4 and larger), chosen from the step that each adds at each
+corner, so that both corners meet. After routing, each buffer of the chain
+keeps its size and takes the threshold flavour that brings the two corners
+closest on the extracted wires, while setup and hold stay met. A flavour
+shares its footprint and pins, so no wire moves. The figure is the difference
+of the two mean late arrivals at the crossing registers, read one corner at a
+time. The skew between single pairs, which also holds the skew inside the core
+tree, is judged by sign-off's hold check.
 
 9 Late change readiness
 =======================

@@ -429,7 +429,7 @@ for {set pass 0} {$pass < 3} {incr pass} {
     foreach half [list [lrange $loads 0 [expr {$middle - 1}]] [lrange $loads $middle end]] {
       incr splits
       set buffer [odb::dbInst_create $block $split_master "scan_en_split_$splits"]
-      set branch [odb::dbNet_create $block "scan_en_split_$splits"]
+      set branch [odb::dbNet_create $block "scan_en_branch_$splits"]
       [$buffer findITerm A] connect $net
       [$buffer findITerm Y] connect $branch
       set sum_x 0
