@@ -149,14 +149,14 @@ way, from the requirements and the plan alone. The findings are listed below.
 === ========================= ======== ====================== ================
 ID  Failing case              Severity Fix                    Covered by
 === ========================= ======== ====================== ================
-N1  The core tree is partly   serious  The balance is judged  Clock-balance
-    wire, whose delay does             at both corners on the script at SS and
-    not scale with the                 final layout, and the  FF; sign-off
-    corner. A lite tree                crossing bits get hold hold at FF
-    padded with cells to               repair. Run 004 came
-    match at SS arrives                within 6.7 ps at SS
-    early at FF by 11 to 36            and 3.8 ps at FF.
-    ps for 20 to 60 ps of
+N1  The core tree is partly   serious  The lite chain mixes   Clock-balance
+    wire, whose delay does             two sizes or flavours  script at SS and
+    not scale with the                 so that both corners   FF on sign-off's
+    corner. A lite tree                meet, and is trimmed   extraction;
+    padded with cells to               by flavour on the      sign-off hold at
+    match at SS arrives                routed wires. Run 011  FF
+    early at FF by 11 to 36            came within 0.2 ps at
+    ps for 20 to 60 ps of              SS and 0.1 ps at FF.
     wire, and half a buffer
     of stop tolerance can
     leave 16 to 30 ps at SS.
@@ -176,13 +176,15 @@ N3  A registered enable of    serious  No gate over registers Plan section
     or toggle with its                 one all cover
     functional input.                  registers without a
                                        reset.
-N4  Many macro inputs are     minor    Budget kept, measured; Hold-buffer
-    driven from registers on           drivers on other       script on the
-    other leaves than the              leaves may need two or clock-tree and
-    macro's, so one tree               three buffers, and the final layouts
-    stage of lead leaves two           script reports every
-    or three hold buffers on           input.
-    those inputs.
+N4  Many macro inputs are     minor    The SRAM clock pins    Hold-buffer
+    driven from registers on           take -25 ps of latency script on the
+    other leaves than the              that the tree builds   clock-tree and
+    macro's, so one tree               as skew, and a leaf    final layouts
+    stage of lead leaves two           still short of it
+    or three hold buffers on           moves to an earlier
+    those inputs.                      tree net. Run 012: at
+                                       most two hold buffers
+                                       on an input.
 N5  Round half to even needs  minor    Plan section 9 adds    ECO sign-off
     guard and sticky bits,             the 128 flip-flops,
     which the shifted value            their scan stitching

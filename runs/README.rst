@@ -16,6 +16,11 @@ Run   Stage reached    WNS (ps)  TNS (ps)  Hold (ps) Overflow   DRC   Area (um2)
 006   sign-off         -12.6     -39.2     met       1,133 (3)  0     117,574    006
 007   sign-off (5)     met       0         met       --         0     117,574    007
 008   sign-off (6)     met       0         met       --         0     117,574    007
+009   sign-off (6)     met       0         met       --         0     117,574    009
+010   route, GDS       +5.9 (7)  0         +6.7 (7)  --         0     117,574    009
+011   sign-off (8)     met       0         met       --         0     117,574    011
+012   route, GDS       +2.5 (7)  0         +7.5 (7)  --         0     117,574    011
+013   sign-off (8)     met       0         met       --         0     117,574    011
 ===== ================ ========= ========= ========= ========== ===== ========== ========
 
 Area is the core area. WNS and TNS are setup at SS, hold is the worst at
@@ -25,4 +30,5 @@ flow's own report otherwise. (1) From a trial global route outside the flow.
 adjusted global-route capacity, with free tracks on every edge; detailed
 routing ended clean. (4) Stopped before the DRC deck. (5) Checks slack,
 electrical, clocks, DRC, IR, routing, grid and LVS. (6) Checks slack,
-electrical and clocks.
+electrical and clocks. (7) The flow's own report. (8) ``make signoff`` from
+a clean checkout: the flow and the whole sign-off.
