@@ -75,3 +75,15 @@ proc kdh_view_gaps {core_pins lite_pins} {
     expr {[kdh_mean_latency $core_pins $corner] - [kdh_mean_latency $lite_pins $corner]}
   }
 }
+
+# Sign-off's reading of the clock-balance difference (core minus lite) minus
+# the flow's, at SS and FF, on one layout. Sign-off extracts the routed wires
+# with another extractor, which gives the clock nets about 10% less
+# capacitance than the flow's (clknet_0_lite_clk 15.6 against 17.7 fF on run
+# 015); its SPEF is the same at every corner. The core tree, with more wire
+# and more levels, then gains more than the lite_clk chain. Measured on run
+# 015 (-11.7 against -2.4 ps at SS, -7.6 against -3.2 ps at FF); the ECO
+# database of run 016, trimmed with them, read 1.4 and 3.9 ps in sign-off.
+proc kdh_extraction_offsets {} {
+  return {-9.3 -4.4}
+}

@@ -2,19 +2,15 @@
 # eco_lite_trim.tcl    lite_clk padding flavours against sign-off's extraction
 # ==============================================================================
 
-# The frozen layout's chain was trimmed on the flow's extraction, where the
-# clock-balance check read -2.4 ps at SS and -3.2 ps at FF. On sign-off's
-# extraction of the same layout (run 015) it read -11.7 ps and -7.6 ps, over
-# the 10 ps limit at SS, because sign-off extracts each corner at its own RC
-# and the lite_clk root wire is long. The ECO database therefore trims the
-# padding again, each buffer keeping its size, with those differences added
-# to the flow's reading. The ECO adds no crossing register and no wire to
-# either tree, so the differences carry over.
+# The frozen chain is trimmed against sign-off's extraction of the routed
+# wires (lite_trim.tcl, kdh_extraction_offsets). The ECO's new registers load
+# the core tree, so the ECO database trims the padding again the same way,
+# each buffer keeping its size. The ECO adds no crossing register and no wire
+# to either tree's trunk, so the extraction offsets carry over.
 source [file join $eco_flow_dir crossing_pins.tcl]
 
 set project [file normalize [file join $eco_flow_dir ..]]
 set ::env(KDH_SDC) [file join $project constraints kdh_func.sdc]
-set extraction_offsets {-9.3 -4.4}
 
 set lite_work [file join $reports lite_trim]
 file mkdir $lite_work
@@ -39,7 +35,7 @@ if {[llength $padding] == 0} {
 write_db $lite_database
 set offsets {}
 foreach checked [kdh_checked_gaps $project $lite_database $lite_spef] view [kdh_view_gaps $core_pins $lite_pins] \
-        extraction $extraction_offsets {
+        extraction [kdh_extraction_offsets] {
   lappend offsets [expr {$checked - $view + $extraction}]
 }
 set worst [kdh_worst_gap $core_pins $lite_pins $offsets]

@@ -5,10 +5,13 @@
 # The padding chain is planned on estimated wires, and once routed it moved
 # by up to 12 ps against the core tree (run 012). The clock-balance check is
 # therefore run on the routed wires, and its difference at each corner
-# against this session's view is held as an offset. Each padding buffer then
-# keeps its size and takes the threshold flavour that leaves the worse
-# corner's difference smallest, one buffer at a time, as long as timing
-# holds. A flavour shares its footprint and pins, so no wire moves.
+# against this session's view is held as an offset, together with the
+# difference between sign-off's extraction and the flow's
+# (kdh_extraction_offsets): the chain aims at sign-off's reading, the one the
+# limit is judged on. Each padding buffer then keeps its size and takes the
+# threshold flavour that leaves the worse corner's difference smallest, one
+# buffer at a time, as long as timing holds. A flavour shares its footprint
+# and pins, so no wire moves.
 source [file join [file dirname [info script]] crossing_pins.tcl]
 
 set project [file normalize [file join [file dirname [info script]] ..]]
@@ -34,12 +37,13 @@ if {[llength $padding] == 0} {
 set database [file join $::env(RESULTS_DIR) lite_trim.odb]
 write_db $database
 set offsets {}
-foreach checked [kdh_checked_gaps $project $database $spef] view [kdh_view_gaps $core_pins $lite_pins] {
-  lappend offsets [expr {$checked - $view}]
+foreach checked [kdh_checked_gaps $project $database $spef] view [kdh_view_gaps $core_pins $lite_pins] \
+        extraction [kdh_extraction_offsets] {
+  lappend offsets [expr {$checked - $view + $extraction}]
 }
 set worst [kdh_worst_gap $core_pins $lite_pins $offsets]
-puts [format "lite_clk trim: %d buffers, offsets %s, worse corner %.1f ps apart before" \
-  [llength $padding] $offsets $worst]
+puts [format "lite_clk trim: %d buffers, offsets %.1f and %.1f ps, worse corner %.1f ps apart before on sign-off's extraction" \
+  [llength $padding] {*}$offsets $worst]
 
 # A flavour that costs setup or hold below the repaired layout's, or below
 # zero, is not taken.
@@ -62,8 +66,11 @@ for {set pass 0} {$pass < 2} {incr pass} {
     $inst setDoNotTouch 1
   }
 }
+foreach inst $padding {
+  puts "lite_clk trim: [$inst getName] [[$inst getMaster] getName]"
+}
 write_db $database
 lassign [kdh_checked_gaps $project $database $spef] slow fast
-puts [format "lite_clk trim: worse corner %.1f ps apart expected, check %.1f ps SS and %.1f ps FF after" \
+puts [format "lite_clk trim: worse corner %.1f ps apart expected on sign-off's extraction, flow's check %.1f ps SS and %.1f ps FF after" \
   $worst $slow $fast]
 file delete $database
