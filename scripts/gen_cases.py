@@ -641,8 +641,8 @@ def case_normalizer():
 
 # Output kinds of the rounding case as (shift, mp, diagonal weight, bias
 # weights on channels 127, 126 and 125). The bias channels hold 1, 64 and -64
-# at every position, so that v / 2^shift = d * mp * weight / 2^shift plus a
-# fixed fraction.
+# at every position but the wide ones, so that v / 2^shift = d * mp * weight /
+# 2^shift plus a fixed fraction.
 ROUNDING_KINDS = [
     # d + 1/2 and d - 1/2 at shifts 1 to 14, mp = 2^(s-1) up to 128
     *[(s, 2 ** min(s - 1, 7), 2 ** (s - min(s - 1, 7)), (sign * 2 ** max(s - 8, 0), 0, 0))
@@ -672,6 +672,20 @@ ROUNDING_KINDS = [
 BIAS_CHANNELS = (127, 126, 125)
 BIAS_VALUES = (1, 64, -64)
 
+# A tie at the widest shift needs v = 2^28 at shift 29, which only b = 2^21
+# (every d and every weight -128) times mp = 128 reaches. It is +1/2 and
+# rounds to 0. Each row kind is (shift, mp, weight on every channel), fed at
+# the wide positions where every d is -128.
+WIDEST_TIE_SHIFT = 29
+WIDE_ROWS = [
+    (29, 128, -128),    # 2^28, the tie
+    (29, 129, -128),    # 2^28 + 2^21, up to 1
+    (29, 127, -128),    # 2^28 - 2^21, down to 0
+    (29, 129, 127),     # -2^28 + 2^14, up to 0
+    (29, 130, 127),     # -2^28 - 2064384, down to -1
+]
+WIDE_POSITIONS = 2
+
 # Depthwise outputs near the ends, for the positions that test saturation
 SATURATING = {
     (1, 1): (127, 126, -128, -127),
@@ -687,25 +701,45 @@ def rounding_weights():
     mult = np.zeros(C, dtype=np.int64)
     shift = np.zeros(C, dtype=np.int64)
     kinds = {}
-    for o in range(C - len(BIAS_CHANNELS)):
+    first_row = C - len(BIAS_CHANNELS) - len(WIDE_ROWS)
+    for o in range(first_row):
         kind = ROUNDING_KINDS[o % len(ROUNDING_KINDS)]
         s, m, w, biases = kind
         shift[o], mult[o], pointwise[o, o] = s, m, w
         for channel, bias in zip(BIAS_CHANNELS, biases):
             pointwise[o, channel] = bias
         kinds[o] = kind
+    for o, (s, m, w) in enumerate(WIDE_ROWS, first_row):
+        shift[o], mult[o], pointwise[o] = s, m, w
+        kinds[o] = (s, m, w, (w,) * len(BIAS_CHANNELS))
 
-        # Every fourth channel halves in the depthwise layer, where it must
-        # still truncate
+    # Every fourth channel takes 3/2 of its input in the depthwise layer, so
+    # an odd input is a tie there that must still truncate. A weight of 3
+    # rather than 1 keeps -128 reachable for the wide positions.
+    for o, (s, m, _, _) in kinds.items():
         if o % 4 == 3 and (s, m) not in SATURATING:
-            depthwise[4, o] = 1
+            depthwise[4, o] = 3
 
-    # Channel 127 alone sets a score equal at every centre, so every centre
-    # is a keypoint and each record shows its p through the descriptor.
-    pointwise[127, 127] = 1
-    mult[127] = 1
+    # p[127] = (64 + 3 * 64) >> 8 = 1 at every centre, also where every d is
+    # -128, so the score is equal at every centre and every centre is a
+    # keypoint.
+    pointwise[127, 126] = 1
+    pointwise[127, 125] = -3
+    mult[127], shift[127] = 1, 8
     head = np.zeros((4, C), dtype=np.int64)
     head[0, 127] = 1
+
+    # p[126] = -256 >> 8 = -1 marks a wide position and is 0 elsewhere. Its
+    # weight cancels the wide rows' outputs in the second logit pair, and the
+    # rows' weights of 1 to 16 make any error of one in them change the score.
+    pointwise[126, 126] = 1
+    pointwise[126, 125] = 1
+    mult[126], shift[126] = 1, 8
+    row_weights = 1 << np.arange(len(WIDE_ROWS))
+    row_outputs = [model.requantize(-128 * w * C, m, s, "half_even")
+                   for s, m, w in WIDE_ROWS]
+    head[2, first_row:first_row + len(WIDE_ROWS)] = row_weights
+    head[3, 126] = -int(np.dot(row_weights, row_outputs))
     weights = model.Weights(
         depthwise=depthwise,
         head=head,
@@ -718,20 +752,22 @@ def rounding_weights():
     return weights, kinds
 
 
-def rounding_features(rng, weights, kinds, width, height, saturating):
-    """Small d at most centres, large ones at the saturating centres."""
+def rounding_features(rng, weights, kinds, width, height, saturating, wide):
+    """Small d at most centres, large ones at the saturating centres and
+    -128 on every channel at the wide centres."""
     features = np.zeros((height, width, C), dtype=np.int64)
     for y in range(height):
         for x in range(width):
+            if (y * width + x) in wide:
+                features[y, x] = -128
+                continue
             for o, (s, m, _, _) in kinds.items():
                 if (y * width + x) in saturating and (s, m) in SATURATING:
-                    d = int(rng.choice(SATURATING[(s, m)]))
+                    features[y, x, o] = int(rng.choice(SATURATING[(s, m)]))
+                elif weights.depthwise[4, o] == 3:
+                    features[y, x, o] = int(rng.integers(-3, 4))
                 else:
-                    d = int(rng.integers(-4, 5))
-                if weights.depthwise[4, o] == 1:
-                    features[y, x, o] = 2 * d + int(rng.integers(0, 2))
-                else:
-                    features[y, x, o] = d
+                    features[y, x, o] = int(rng.integers(-4, 5))
             for channel, value in zip(BIAS_CHANNELS, BIAS_VALUES):
                 features[y, x, channel] = value
     return features
@@ -741,7 +777,8 @@ def rounding_tally(frames, weights):
     """Counts of the rounding events that the case must reach."""
     tally = dict.fromkeys(("tie even +", "tie odd +", "tie even -", "tie odd -", "above half",
                            "below half", "rounds into 127", "rounds to -128", "shift 0",
-                           "shift 31 negative", "deep tie", "depthwise tie"), 0)
+                           "shift 31 negative", "deep tie", "widest-shift tie",
+                           "widest-shift near half", "depthwise tie"), 0)
     for frame in frames:
         c = frame.centres
         v = c.acc_pointwise * weights.pointwise_mult
@@ -762,8 +799,14 @@ def rounding_tally(frames, weights):
         tally["shift 0"] += int(np.sum(np.broadcast_to(s == 0, v.shape)))
         tally["shift 31 negative"] += int(np.sum((s == 31) & (v < 0)))
         tally["deep tie"] += int(np.sum(tie & (s >= 21)))
-        depthwise_half = weights.depthwise[4] == 1
-        tally["depthwise tie"] += int(np.sum(depthwise_half & (c.acc_depthwise % 2 == 1)))
+        widest = s == WIDEST_TIE_SHIFT
+        tally["widest-shift tie"] += int(np.sum(tie & widest))
+        tally["widest-shift near half"] += int(np.sum(
+            widest & (r != half) & (np.abs(r - half) < (1 << np.maximum(s - 3, 0)))))
+        depthwise_shift = weights.depthwise_shift & 31
+        depthwise_rest = (c.acc_depthwise * weights.depthwise_mult) & ((1 << depthwise_shift) - 1)
+        tally["depthwise tie"] += int(np.sum((depthwise_shift > 0)
+                                             & (depthwise_rest == (1 << depthwise_shift) >> 1)))
     return tally
 
 
@@ -773,7 +816,9 @@ def case_rounding():
     width, height = 8, 8
     weights, kinds = rounding_weights()
     saturating = set(rng.choice(width * height, 10, replace=False).tolist())
-    features = rounding_features(rng, weights, kinds, width, height, saturating)
+    others = sorted(set(range(width * height)) - saturating)
+    wide = set(rng.choice(others, WIDE_POSITIONS, replace=False).tolist())
+    features = rounding_features(rng, weights, kinds, width, height, saturating, wide)
 
     case.load(register_writes(width, height, 0, 0))
     case.load(case.loader.writes(weights, rng))
