@@ -13,7 +13,7 @@ diff --git a/tb/kdh_tb.sv b/tb/kdh_tb.sv
      write_fill = 0;
      frames     = 0;
      foreach (frame_start[i])
-@@ -1531,8 +1533,8 @@
+@@ -1606,8 +1608,8 @@
    // ---------------------------------------------------------------------------
  
    task automatic run_arithmetic();
