@@ -196,7 +196,10 @@ the kit provides the macros as abstracts only, so the SoC's DRC and LVS see
 no SRAM layout inside the block.
 
 The netlist and the SPEF are those of the routed database. The SPEF serves
-every corner, because the kit has one set of extraction rules.
+every corner, because the kit has one set of extraction rules. It is the
+router's own extraction, which gives the clock nets about 10% more
+capacitance than the extractor of the sign-off runs, so its delays on them
+are slightly longer than sign-off's.
 
 5.4 Timing models
 -----------------

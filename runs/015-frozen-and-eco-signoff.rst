@@ -70,12 +70,13 @@ at most one on an input). The clock balance missed:
 
 The flow's trim of the ``lite_clk`` padding had read -2.4 ps at SS and -3.2
 ps at FF on the flow's own extraction. Sign-off's extraction, which the
-check reads, gave -11.7 ps at SS and -7.6 ps at FF. Sign-off extracts each
-corner at its own RC, and the ``lite_clk`` root runs a long wire from the
-south pins to the register port in the band. Rebuilding and signing off the
-frozen database again did not fit in the time left, so the miss stands in
-``signoff/pending``. The ECO trims the chain against sign-off's reading
-(section 2).
+check reads, gave -11.7 ps at SS and -7.6 ps at FF. The cause given here at
+first, an extraction of each corner at its own RC, was wrong: sign-off's
+SPEF is the same at every corner, and its extractor gives the clock nets
+about 10% less capacitance than the flow's (run 018). Rebuilding and signing
+off the frozen database again did not fit in the time left, so the miss
+stands in ``signoff/pending``. The ECO trims the chain against sign-off's
+reading (section 2).
 
 2 Run 016, the ECO database
 ===========================
