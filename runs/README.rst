@@ -25,6 +25,8 @@ Run   Stage reached    WNS (ps)  TNS (ps)  Hold (ps) Overflow   DRC   Area (um2)
 015   sign-off (9)     +6.3      0         +7.2      --         0     117,574    015
 016   ECO sign-off (9) +6.3      0         +7.2      --         0     117,574    015
 017   proofs           --        --        --        --         --    --         017
+018   sign-off (10)    +6.3      0         +7.2      --         0     117,574    018
+019   function (11)    --        --        --        --         --    --         018
 ===== ================ ========= ========= ========= ========== ===== ========== ========
 
 Area is the core area. WNS and TNS are setup at SS, hold is the worst at
@@ -37,4 +39,8 @@ electrical, clocks, DRC, IR, routing, grid and LVS. (6) Checks slack,
 electrical and clocks. (7) The flow's own report. (8) ``make signoff`` from
 a clean checkout: the flow and the whole sign-off. (9) The steps of ``make
 signoff`` from clean checkouts, the frozen database (015) and the ECO on it
-(016). Run 014 also holds trial layouts T1 to T5, listed in its record.
+(016). (10) ``make signoff`` from a clean checkout with the release bars,
+both databases; the ECO database's setup is +6.4 ps. (11) Bench,
+gate-level, coverage and mutant checks of both configurations after a
+bench change. Run 014 also holds trial layouts T1 to T5, listed in its
+record.
