@@ -186,6 +186,14 @@ ECO           12 runs, 24 runs lines 99.26%,    30 of 30, control
 The frozen survivors are mutants 5 and 109, and the ECO survivor is mutant
 109, all analysed in run 017. The frames run takes 4.1 s in place of 0.8 s.
 
+The ECO rows of ``runs/signoff.csv`` were then recorded from the ECO
+database of run 018, which the working build holds bit for bit (``signoff
+run signoff/kdh_eco.toml --only slack,power,routing,placement,size --record
+-j 4``). Four rows changed: setup slack 6.305 to 6.396 ps, power 276.614 to
+276.618 mW, cell area 22,063.5 to 22,059.7 um2 and wire length 1.72049 to
+1.72161 m. The other rows equal run 018's figures as its record check
+printed them.
+
 4 Not covered
 =============
 

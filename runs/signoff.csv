@@ -14,7 +14,7 @@ kdh,synth_cells,108884
 kdh,timed_endpoints,131335
 kdh,wire_length_um,1.61812e+06
 kdh_eco,bench_cycles_per_position,289.44
-kdh_eco,cell_area_um2,22063.5
+kdh_eco,cell_area_um2,22059.7
 kdh_eco,core_area_um2,117574
 kdh_eco,die_area_um2,117574
 kdh_eco,excepted_endpoints,8
@@ -22,8 +22,8 @@ kdh_eco,exceptions,6
 kdh_eco,hold_slack_ns,0.007211
 kdh_eco,max_delays_ns,0.68
 kdh_eco,period_ns,0.68
-kdh_eco,power_mw,276.614
-kdh_eco,setup_slack_ns,0.006305
+kdh_eco,power_mw,276.618
+kdh_eco,setup_slack_ns,0.006396
 kdh_eco,synth_cells,122259
 kdh_eco,timed_endpoints,131847
-kdh_eco,wire_length_um,1.72049e+06
+kdh_eco,wire_length_um,1.72161e+06
