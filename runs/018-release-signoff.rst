@@ -9,8 +9,9 @@ Run 015 missed the clock balance at the crossing registers on the frozen
 database: 11.7 ps at SS on sign-off's extraction, against a limit of 10 ps,
 where the flow's trim of the ``lite_clk`` padding had read -2.4 ps on its own
 extraction. The cause given in that record, an extraction of each corner at
-its own RC, was wrong. Sign-off's three SPEF files of run 015 are equal byte
-for byte, and sign-off extracts with another extractor than the router's.
+its own RC, was wrong. Sign-off's three SPEF files (SS, TT, FF) are equal
+byte for byte in runs 016 and 018, and sign-off extracts with another
+extractor than the router's.
 On the same routed wires it gives the clock nets about 10% less
 capacitance, as the nets below show (total capacitance in fF).
 
