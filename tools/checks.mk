@@ -109,3 +109,37 @@ report-sram-hold:
 	  $(CHECK_LAYOUT) scripts/report_sram_hold.tcl > $(REPORT_DIR)/sram_hold_FF.log 2>&1 \
 	  || { tail -5 $(REPORT_DIR)/sram_hold_FF.log; exit 1; }
 	$(CHECK_PYTHON) scripts/report_sram_hold.py $(REPORT_DIR)/sram_hold_FF.tsv | tee $(REPORT_DIR)/sram_hold_FF.rpt
+
+# ------------------------------------------------------------------------------
+# Clock tree report
+# ------------------------------------------------------------------------------
+
+# Insertion delay, clock gates and the clock paths of the worst endpoints, one
+# session a mode and corner. An empty SPEF estimates the wires from placement.
+CLOCK_DB         ?= $(KDH_BUILD)/final.odb
+CLOCK_SPEF_SS    ?= $(KDH_BUILD)/final.spef
+CLOCK_SPEF_FF    ?= $(KDH_BUILD)/final.spef
+CLOCK_SPEF_TT    ?= $(KDH_BUILD)/final.spef
+CLOCK_REPORT_DIR ?= $(KDH_BUILD)/reports/clock
+CLOCK_COUNT      ?= 20
+
+# mode, corner and the path checks of each session
+CLOCK_SESSIONS   = func:SS:setup func:FF:hold func:TT:none shift:SS:none shift:FF:hold shift:TT:none
+clock_word       = $(word $(2),$(subst :, ,$(1)))
+
+define clock_session
+	CHECK_DB=$(CLOCK_DB) CHECK_SDC=constraints/kdh_$(1).sdc CHECK_SPEF=$(CLOCK_SPEF_$(2)) \
+	  CHECK_MODE=$(1) CHECK_CORNER=$(2) CHECK_PATHS="$(filter-out none,$(3))" CHECK_COUNT=$(CLOCK_COUNT) \
+	  CHECK_OUTPUT=$(CLOCK_REPORT_DIR)/$(1)_$(2).tsv \
+	  $(CHECK_LAYOUT) scripts/report_clock_tree.tcl > $(CLOCK_REPORT_DIR)/$(1)_$(2).log 2>&1 \
+	  || { tail -5 $(CLOCK_REPORT_DIR)/$(1)_$(2).log; exit 1; }
+
+endef
+
+.PHONY: report-clock
+report-clock:
+	mkdir -p $(CLOCK_REPORT_DIR)
+	$(foreach session,$(CLOCK_SESSIONS),$(call clock_session,$(call clock_word,$(session),1),$(call clock_word,$(session),2),$(call clock_word,$(session),3)))
+	$(CHECK_PYTHON) scripts/report_clock_tree.py --report $(CLOCK_REPORT_DIR)/clock_tree.rpt \
+	  --summary $(CLOCK_REPORT_DIR)/clock_summary.rpt \
+	  $(foreach session,$(CLOCK_SESSIONS),$(CLOCK_REPORT_DIR)/$(call clock_word,$(session),1)_$(call clock_word,$(session),2).tsv)
