@@ -12,6 +12,7 @@ import signal
 import subprocess
 import sys
 import tempfile
+import threading
 import time
 from pathlib import Path
 
@@ -24,10 +25,43 @@ ROUTE_DRC = ROOT / "build" / "kdh" / "reports" / "route_drc.rpt"
 VERDICTS = ("SIGNOFF PARTIAL", "SIGNOFF OPEN", "SIGNOFF PASS")
 
 MINUTE = 60
+PAGE = os.sysconf("SC_PAGE_SIZE")
+SAMPLE_SECONDS = 2.0
 
 
 class StepFailed(Exception):
     pass
+
+
+# ------------------------------------------------------------------------------
+# Memory of a step
+# ------------------------------------------------------------------------------
+
+# Each command runs in a session of its own, so the resident memory of a step
+# is the sum over the processes of that session. Pages shared between them
+# count once for each, so the figure errs high.
+peak_bytes = 0
+
+
+def session_bytes(session):
+    total = 0
+    for entry in os.scandir("/proc"):
+        if not entry.name.isdigit():
+            continue
+        try:
+            with open(f"/proc/{entry.name}/stat") as handle:
+                fields = handle.read().rsplit(")", 1)[1].split()
+        except OSError:
+            continue
+        if int(fields[3]) == session:
+            total += int(fields[21]) * PAGE
+    return total
+
+
+def watch_memory(session, done):
+    global peak_bytes
+    while not done.wait(SAMPLE_SECONDS):
+        peak_bytes = max(peak_bytes, session_bytes(session))
 
 
 # ------------------------------------------------------------------------------
@@ -43,6 +77,17 @@ def run(command, log, timeout):
         stdout=subprocess.PIPE, stderr=subprocess.STDOUT,
         stdin=subprocess.DEVNULL, start_new_session=True, text=True,
         errors="replace")
+    done = threading.Event()
+    watcher = threading.Thread(target=watch_memory, args=(process.pid, done), daemon=True)
+    watcher.start()
+    try:
+        return finish(process, command, log, timeout)
+    finally:
+        done.set()
+        watcher.join()
+
+
+def finish(process, command, log, timeout):
     try:
         output, _ = process.communicate(timeout=timeout)
     except subprocess.TimeoutExpired:
@@ -380,12 +425,16 @@ def main():
     passed = failed = skipped = 0
     flow_failed = False
 
+    global peak_bytes
+    times = open(LOG_DIR / "steps.tsv", "w")
+    times.write("step\tresult\tseconds\tpeak_gb\n")
     for name, _, action in steps:
         if name not in chosen:
             skipped += 1
             print(f"SKIP  {name:<16}", flush=True)
             continue
 
+        peak_bytes = 0
         start = time.monotonic()
         with open(LOG_DIR / f"{name}.log", "w") as log:
             try:
@@ -409,8 +458,12 @@ def main():
             failed += 1
             flow_failed = flow_failed or name == "flow"
         suffix = f"  {detail}" if detail else ""
-        print(f"{result}  {name:<16} {seconds:7.1f} s{suffix}", flush=True)
+        peak = peak_bytes / 1e9
+        print(f"{result}  {name:<16} {seconds:7.1f} s {peak:5.1f} GB{suffix}", flush=True)
+        times.write(f"{name}\t{result}\t{seconds:.1f}\t{peak:.2f}\n")
+        times.flush()
 
+    times.close()
     closing = f"{passed} passed, {failed} failed"
     if skipped:
         closing += f", {skipped} skipped"
