@@ -42,7 +42,7 @@ SYNTH_INPUTS     = $(RTL_FILES) $(KDH_SDC) tools/synth.tcl
 FLOORPLAN_INPUTS = $(KDH_MARGINS) flow/config.mk tools/flow.mk flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl \
                    flow/m7_reserve.tcl flow/scan_swap.tcl flow/floorplan_export.tcl
 PLACE_INPUTS     = flow/place_repair.tcl flow/place_export.tcl flow/sram_nets.tcl
-CTS_INPUTS       = flow/cts_prepare.tcl flow/cts_finish.tcl flow/scan_stitch.tcl flow/crossing_pins.tcl flow/via_resistance.tcl \
+CTS_INPUTS       = flow/cts_prepare.tcl flow/clock_gates.tcl tools/cts_leaf_gates.tcl flow/cts_finish.tcl flow/scan_stitch.tcl flow/crossing_pins.tcl flow/via_resistance.tcl \
                    flow/sram_nets.tcl
 ROUTE_INPUTS     = flow/m7_reserve.tcl flow/grt_prepare.tcl flow/grt_finish.tcl flow/sram_nets.tcl tools/route_repair.tcl flow/lite_trim.tcl flow/crossing_pins.tcl
 FINAL_INPUTS     = flow/final_export.tcl

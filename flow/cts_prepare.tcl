@@ -2,6 +2,8 @@
 # cts_prepare.tcl    Clock wire model and SRAM clock lead before the tree
 # ==============================================================================
 
+source [file join [file dirname [info script]] clock_gates.tcl]
+
 # The platform estimates clock wires at 51 ohm/um. The tree is routed on M4
 # to M7, and M5 is the layer it mostly takes.
 set_wire_rc -clock -layer M5
@@ -25,3 +27,6 @@ if {[llength $quad_clocks] != 288} {
   utl::error FLW 917 "Found [llength $quad_clocks] quad sum clock pins, not 288."
 }
 set_clock_latency 12 $quad_clocks
+
+# Clock gates as leaves of the tree
+source $::env(KDH_CTS_HOOK)
