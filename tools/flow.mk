@@ -38,7 +38,11 @@ ORFS_LOGS      = $(ORFS_WORK)/logs/asap7/kdh/base
 ORFS_DONT_USE  = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
 
 # The tree builder takes no inverters: the SRAM clock pins move to the input
-# of their leaf cell after the tree, which must then be a buffer. The hook
+# of their leaf cell after the tree, which must then be a buffer. Its skew
+# is bounded at 50 ps, about its own skew on release 1.0, since unbounded it
+# spent up to 92 ps on paths and repair then needed more hold buffers (run
+# 021). The hook before the tree marks the copies of the kp_ data gate as
+# leaves. The hook
 # after detailed routing repairs timing on the extracted wires.
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
          DESIGN_CONFIG=$(abspath flow/config.mk) \
@@ -46,8 +50,9 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
          WORK_HOME=$(ORFS_WORK) \
          KDH_NETLIST=$(abspath $(KDH_NETLIST)) KDH_SDC=$(abspath $(KDH_SDC)) \
          KDH_MARGINS=$(abspath $(KDH_MARGINS)) \
+         KDH_CTS_HOOK=$(abspath tools/cts_leaf_gates.tcl) \
          POST_DETAIL_ROUTE_TCL=$(abspath tools/route_repair.tcl) \
-         CTS_ARGS='-sink_clustering_enable -no_inverters -latency_as_skew' \
+         CTS_ARGS='-sink_clustering_enable -no_inverters -latency_as_skew -max_skew 50' \
          DONT_USE_CELLS='$(ORFS_DONT_USE)' \
          -o $(ORFS_RESULTS)/1_2_yosys.v -o $(ORFS_RESULTS)/1_2_yosys.sdc
 
