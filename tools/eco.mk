@@ -127,11 +127,16 @@ eco-checks: $(ECO_BUILD)/final.def
 	python3 scripts/check_slvt.py $<
 	$(MAKE) --no-print-directory scan-shift NETLIST=$(ECO_BUILD)/final.v SCAN_BUILD=$(dir $(ECO_BUILD))scan
 	$(MAKE) --no-print-directory -f tools/equiv.mk equiv KDH_BUILD=$(ECO_BUILD) \
+	  RTL_FILES="$(sort $(wildcard $(ECO_SRC)/rtl/*.sv))" EQUIV_NETLIST=$(ECO_BUILD)/synth.v
+	$(MAKE) --no-print-directory -f tools/equiv.mk equiv-layout KDH_BUILD=$(ECO_BUILD) \
 	  RTL_FILES="$(sort $(wildcard $(ECO_SRC)/rtl/*.sv))" EQUIV_NETLIST=$(ECO_BUILD)/final.v
 	$(MAKE) --no-print-directory check-clock-balance CHECKS_DIR=$(ECO_BUILD)/checks \
 	  BALANCE_DB=$(ECO_BUILD)/final.odb BALANCE_SPEF_SS=$(ECO_BUILD)/final.spef BALANCE_SPEF_FF=$(ECO_BUILD)/final.spef
 
-# Equivalence of the routed ECO netlist with the patched RTL
+# Equivalence of the ECO's synthesized netlist with the patched RTL, and of
+# the routed ECO netlist with the synthesized one
 eco-equiv: $(ECO_BUILD)/final.def
 	$(MAKE) --no-print-directory -f tools/equiv.mk equiv KDH_BUILD=$(ECO_BUILD) \
+	  RTL_FILES="$(sort $(wildcard $(ECO_SRC)/rtl/*.sv))" EQUIV_NETLIST=$(ECO_BUILD)/synth.v
+	$(MAKE) --no-print-directory -f tools/equiv.mk equiv-layout KDH_BUILD=$(ECO_BUILD) \
 	  RTL_FILES="$(sort $(wildcard $(ECO_SRC)/rtl/*.sv))" EQUIV_NETLIST=$(ECO_BUILD)/final.v

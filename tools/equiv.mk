@@ -112,3 +112,53 @@ equiv: $(EQUIV_IN)/synth.v $(EQUIV_IN)/ref.v
 	  grep -E 'Elapsed|Maximum resident' $(EQUIV_DIR)/eqcheck.time; \
 	  echo "equiv: eqcheck exit $$status"; \
 	  exit $$status
+
+# ------------------------------------------------------------------------------
+# Layout against the synthesized netlist
+# ------------------------------------------------------------------------------
+
+# The layout copies the clock gate of the kp_ data registers
+# (flow/clock_gates.tcl). Against the RTL the checker finds no answer with
+# the copies, so the routed netlist is proved against the synthesized one,
+# register by register with copied gates allowed, and the synthesized one
+# against the RTL by the job above.
+EQUIV_GOLDEN     ?= $(KDH_NETLIST)
+EQUIV_LAYOUT_DIR := $(EQUIV_DIR)/layout
+
+define EQUIV_LAYOUT_JOB
+input_paths:
+  - ['in/golden.v', 'in/boxes.v']
+  - ['in/netlist.v', 'in/boxes.v']
+verilog_design1_top: 'kdh'
+verilog_design2_top: 'kdh'
+liberty_files: [$(EQUIV_LIB_LIST)]
+registers: paired
+cloned_gates: allow
+golden_x: free
+clock: ['clk', 'lite_clk']
+control_rule: off
+constants: {scan_en: 0, scan_mode: 0}
+threads: $(EQUIV_THREADS)
+budget_wall_s: $(EQUIV_WALL_S)
+report_json: 'report.json'
+log_file: 'eqcheck.log'
+endef
+
+.PHONY: equiv-layout
+
+$(EQUIV_LAYOUT_DIR)/in:
+	mkdir -p $@
+
+equiv-layout: $(EQUIV_IN)/ref.v | $(EQUIV_LAYOUT_DIR)/in
+	test -f $(EQUIV_GOLDEN) || { echo "equiv-layout: $(EQUIV_GOLDEN) is missing"; exit 1; }
+	test -f $(EQUIV_NETLIST) || { echo "equiv-layout: $(EQUIV_NETLIST) is missing"; exit 1; }
+	cp $(EQUIV_IN)/ref.v.boxes $(EQUIV_LAYOUT_DIR)/in/boxes.v
+	python3 scripts/drop_port.py scan_out $(EQUIV_GOLDEN) $(EQUIV_LAYOUT_DIR)/in/golden.v
+	python3 scripts/drop_port.py scan_out $(EQUIV_NETLIST) $(EQUIV_LAYOUT_DIR)/in/netlist.v
+	$(file > $(EQUIV_LAYOUT_DIR)/kdh.yaml,$(EQUIV_LAYOUT_JOB))
+	cd $(EQUIV_LAYOUT_DIR) && /usr/bin/time -v -o eqcheck.time eqcheck --config kdh.yaml > eqcheck.out 2>&1; \
+	  status=$$?; \
+	  tail -5 $(EQUIV_LAYOUT_DIR)/eqcheck.out; \
+	  grep -E 'Elapsed|Maximum resident' $(EQUIV_LAYOUT_DIR)/eqcheck.time; \
+	  echo "equiv-layout: eqcheck exit $$status"; \
+	  exit $$status
