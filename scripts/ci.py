@@ -312,7 +312,8 @@ STEPS = [
                           "--out build/signoff/ci-early")),
     ("route_drc", 5, route_drc),
     ("final_slack", 5, final_slack),
-    ("equiv", 30, plain(equiv_command() + " EQUIV_NETLIST=build/kdh/final.v")),
+    ("equiv", 30, plain(equiv_command() + " EQUIV_NETLIST=build/kdh/synth.v && "
+                        "make equiv-layout EQUIV_NETLIST=build/kdh/final.v")),
     ("utilization", 10, check_script("scripts/check_utilization.py", "build/kdh/floorplan.def")),
     ("slvt", 10, check_script("scripts/check_slvt.py", "build/kdh/final.def")),
     ("m7", 10, check_script("scripts/check_m7_tracks.py", "build/kdh/final.def")),
