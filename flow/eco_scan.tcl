@@ -22,7 +22,7 @@ proc eco_scan_loads {net} {
         set inst [$iterm getInst]
         if {[[$iterm getMTerm] getName] eq "SI"} {
           lappend found $iterm
-        } elseif {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+        } elseif {[regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]} {
           set output [[$inst findITerm Y] getNet]
           if {$output ne "NULL"} {
             lappend next $output
