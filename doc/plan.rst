@@ -321,6 +321,23 @@ single-cycle pulses, and each side can sample them at any of its edges. The
 two clock trees share no cell, and their roots are balanced at the crossing
 registers within the budget of section 8.
 
+The ``clk`` pin sits in the middle of the south edge, and the tree builder
+of the flow builds the tree from it over the 29,975 sinks. In release 1.0
+the tree is 9 to 12 cells deep and the registers are clocked 470 to 529 ps
+after the pin at SS (run 020). The 122 clock gates stand 4 to 9 cells below
+the pin, where the placer puts them by their enable logic, and 100 to 250
+ps of tree lie below each. A path between registers of two gates therefore
+parts from its capture clock high in the tree. The lane paths part at the
+first level below the root and see the capture clock 60 to 65 ps early
+after derates, and the gate of the ``kp_`` data registers, whose enable
+comes from ``kp_tready``, is clocked 170 ps before the port registers that
+the input budget counts from. The flow therefore splits
+that gate's 128 registers into groups of at most 16 within 40 um and puts a
+copy of the gate, sized for its group, at the centre of each. The builder
+takes the copies as leaves, so each is clocked one gate delay before its
+registers, and its skew is bounded at 50 ps. This gave 15.5 ps of setup in
+sign-off on trial A9 of run 021.
+
 The SoC keeps the skew between the ``clk`` and ``lite_clk`` ports within the
 limit that the integration notes give in section 1.1 (15 ps). The constraints
 add it to the uncertainty between the two clocks, 20 + 15 = 35 ps for setup
