@@ -13,6 +13,7 @@ from collections import Counter, defaultdict
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from eco_def import Def  # noqa: E402
+from report_repair_cells import cause_of  # noqa: E402
 
 LANE_NAME = re.compile(r"u_lanes\.g_slice\\?\[(\d)\\?\]\.g_lane\\?\[(\d+)\\?\]\.")
 ECO_NAME = re.compile(r"^eco_l(\d+)_(round|guard)_")
@@ -201,6 +202,14 @@ def main():
     table(["Kind", "Added", "Rewired", "Rerouted", "Removed"],
           [[kind] + [net_counts[(change, kind)] for change in ("added", "rewired", "rerouted", "removed")]
            for kind in NET_KINDS])
+
+    lines.append("The repair cells are counted below by cause, from the name that each repair step "
+                 "gives its cells.")
+    lines.append("")
+    causes = Counter(cause_of(row[1].replace("\\", "")) for row in rows
+                     if row[0] == "added" and row[3] == "repair")
+    table(["Cause", "Cells"], [[cause, count] for cause, count in causes.most_common()]
+          + [["all", sum(causes.values())]])
 
     lines.append("Each lane's added cells and their distance from the centroid of the lane's "
                  "rq_shifted registers are listed below.")
