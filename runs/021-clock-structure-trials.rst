@@ -13,7 +13,8 @@ first level below the root, so the capture clock reads 60 to 65 ps early
 after derates. The latest register is at 529 ps at SS. Each trial below
 changes the structure of the tree, starts from the placed database of run
 018 and was judged after the tree (flow timing on placement parasitics) and,
-where it looked better there, after routing. A9 went into the flow afterwards.
+where it looked better there, after routing. A9 went into the flow
+afterwards.
 
 2 Trials
 ========

@@ -29,6 +29,7 @@ Run   Stage reached    WNS (ps)  TNS (ps)  Hold (ps) Overflow   DRC   Area (um2)
 019   function (11)    --        --        --        --         --    --         018
 020   report (12)      +6.3      0         +7.1      --         --    117,574    020
 021   sign-off (13)    +15.5     0         +7.2      --         0     117,574    021
+022   sign-off (14)    +15.5     0         +7.2      --         0     117,574    022
 ===== ================ ========= ========= ========= ========== ===== ========== ========
 
 Area is the core area. WNS and TNS are setup at SS, hold is the worst at
@@ -47,5 +48,7 @@ gate-level, coverage and mutant checks of both configurations after a
 bench change. (12) The clock tree report on both databases of run 018 with
 sign-off's extraction. (13) Trial A9, the best of the clock structure
 trials A1 to A10, with sign-off's slack and electrical checks only; the
-trials are listed in the record. Run 014 also holds trial
+trials are listed in the record. (14) Release 1.1: ``make signoff`` from a
+clean checkout with the release bars, both databases; the ECO database's
+setup is +13.6 ps. Run 014 also holds trial
 layouts T1 to T5, listed in its record.
