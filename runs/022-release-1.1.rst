@@ -99,8 +99,13 @@ against 400 ps), the hold buffers (6,426 against 3,000), the power (279.1
 mW against 276.1 mW), the SLVT share and IR drop (10.84% and 1.62% against
 9.35% and 1.61%) and the ECO's repair cells (7,741 against 4,577 new logic
 cells) miss the aims of this release and stand in ``signoff/pending`` with
-their causes. The structural trials behind them are those of run 021. The
-SRAM clock lead, the quad-sum offset and the ECO's repair margin were not
-derived again on the new tree, and the ``lite_clk`` padding was trimmed
-with the offsets of run 015, which held: the balance is within 3.8 ps at
-both corners.
+their causes. The structural trials behind them are those of run 021.
+
+The SRAM clock lead (25 ps), the quad-sum offset (12 ps), the extraction
+offsets of the ``lite_clk`` trim and the ECO's repair margin (30 ps) were
+not derived again on the new tree, and the figures of this run show that
+they held. The frozen database has 4 hold cells at SRAM inputs, none more
+than one an input, no quad-sum register is among the 20 worst setup
+endpoints at SS (``make report-clock``), the crossings balance within 3.8
+ps at both corners, and the ECO's new endpoints moved by 20 ps between
+estimated and extracted wires.
