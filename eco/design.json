@@ -14,6 +14,7 @@
     "build/eco/src/rtl/kdh_norm.sv",
     "build/eco/src/rtl/kdh_peak.sv",
     "build/eco/src/rtl/kdh_reduce.sv",
+    "build/eco/src/rtl/kdh_rounding.sv",
     "build/eco/src/rtl/kdh_seq.sv",
     "build/eco/src/rtl/kdh_sram_256x128.sv",
     "build/eco/src/rtl/kdh_sram_256x64.sv",

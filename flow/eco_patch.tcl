@@ -1,5 +1,5 @@
 # ==============================================================================
-# eco_patch.tcl    Rounding cones copied into the routed database
+# eco_patch.tcl    Rounding logic copied into the routed database
 # ==============================================================================
 
 source [file join [file dirname [info script]] eco_setup.tcl]
@@ -58,7 +58,7 @@ foreach inst [$eco_block getInsts] {
 close $file
 
 # ------------------------------------------------------------------------------
-# Plan of the cones
+# Plan of the lane logic
 # ------------------------------------------------------------------------------
 
 set plan [open $::env(ECO_PLAN)]
@@ -137,7 +137,119 @@ foreach line $lines {
 puts "ECO: [dict size $new_registers] registers added"
 
 # ------------------------------------------------------------------------------
-# Cells and nets of the cones
+# Taps on start registers
+# ------------------------------------------------------------------------------
+
+# A lane reads a start register where the start already drives its value
+# hardest: at the register or behind a buffer, or a pair of inverters, of
+# the start. Hold buffers are passed over, since they add delay on purpose.
+proc eco_drive {inst} {
+  if {[regexp {x(\d+)} [[$inst getMaster] getName] -> drive]} {
+    return $drive
+  }
+  return 1
+}
+
+proc eco_tap {register pin} {
+  set inst [eco_find_inst $register]
+  set frontier [list [list [[$inst findITerm $pin] getNet] 0 $inst]]
+  set best NULL
+  set best_drive -1
+  for {set depth 0} {$depth < 4 && [llength $frontier] > 0} {incr depth} {
+    set next {}
+    foreach entry $frontier {
+      lassign $entry net parity driver
+      if {$parity == 0 && [eco_drive $driver] > $best_drive} {
+        set best $net
+        set best_drive [eco_drive $driver]
+      }
+      foreach iterm [$net getITerms] {
+        set load [$iterm getInst]
+        set name [$load getName]
+        if {![$iterm isInputSignal] || [info exists ::eco_added($name)] || [regexp {^hold} $name]} {
+          continue
+        }
+        set master [[$load getMaster] getName]
+        if {[regexp {^BUF} $master]} {
+          lappend next [list [[$load findITerm Y] getNet] $parity $load]
+        } elseif {[regexp {^INV} $master]} {
+          lappend next [list [[$load findITerm Y] getNet] [expr {1 - $parity}] $load]
+        }
+      }
+    }
+    set frontier $next
+  }
+  return $best
+}
+
+# A register output that more than one lane reads, a slice's pass-type
+# flag, gets a small tree of new buffers: one beside the register, so that
+# the start net keeps its length and its loads, and one at the centre of
+# each group of four lanes, taken in order of height.
+set lanes_of {}
+foreach line $lines {
+  if {[lindex $line 0] eq "cut"} {
+    regexp {^eco_l(\d+)_} [lindex $line 1] -> lane
+    dict lappend lanes_of [lrange $line 2 3] $lane
+  }
+}
+set shared {}
+dict for {key lanes} $lanes_of {
+  if {[llength [lsort -unique $lanes]] > 1} {
+    dict set shared $key [lsort -unique -integer $lanes]
+  }
+}
+puts "ECO: [dict size $shared] register outputs read by more than one lane"
+
+proc eco_buffer {master name input x y} {
+  global eco_block db
+  set cell [odb::dbInst_create $eco_block [$db findMaster $master] $name]
+  set ::eco_added($name) 1
+  set net [odb::dbNet_create $eco_block ${name}_out]
+  [$cell findITerm A] connect $input
+  [$cell findITerm Y] connect $net
+  eco_touch $input
+  $cell setLocation $x $y
+  $cell setPlacementStatus PLACED
+  return $net
+}
+
+set taps 0
+set tap_net {}
+dict for {key lanes} $shared {
+  lassign $key register pin
+  set root [eco_buffer BUFx4_ASAP7_75t_R split_eco_[incr taps] [eco_tap $register $pin] \
+              {*}[[eco_find_inst $register] getLocation]]
+  set by_height {}
+  foreach lane $lanes {
+    lappend by_height [list $lane [lindex [dict get $lane_centre $lane] 1]]
+  }
+  set groups {}
+  set position 0
+  foreach entry [lsort -integer -index 1 $by_height] {
+    dict lappend groups [expr {$position / 4}] [lindex $entry 0]
+    incr position
+  }
+  dict for {group members} $groups {
+    set sum_x 0
+    set sum_y 0
+    foreach lane $members {
+      lassign [dict get $lane_centre $lane] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set count [llength $members]
+    set net [eco_buffer BUFx4_ASAP7_75t_R split_eco_[incr taps] $root \
+               [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+    foreach lane $members {
+      dict set tap_net [list $register $pin $lane] $net
+    }
+  }
+}
+puts "ECO: $taps buffers for register outputs read by more than one lane"
+
+# ------------------------------------------------------------------------------
+# Cells and nets of the lane logic
 # ------------------------------------------------------------------------------
 
 set nets    {}
@@ -146,18 +258,29 @@ foreach line $lines {
   switch -- [lindex $line 0] {
     cut {
       lassign $line - local register pin
+      regexp {^eco_l(\d+)_} $local -> lane
       set iterm [[eco_find_inst $register] findITerm $pin]
-      set net [$iterm getNet]
-      if {$net eq "NULL"} {
+      if {[$iterm getNet] eq "NULL"} {
         set net [odb::dbNet_create $eco_block "${local}_tap"]
         $iterm connect $net
+      } elseif {[dict exists $tap_net [list $register $pin $lane]]} {
+        set net [dict get $tap_net [list $register $pin $lane]]
+      } else {
+        set net [eco_tap $register $pin]
       }
+      eco_touch $net
+      dict set nets $local $net
+    }
+    kept {
+      lassign $line - local register
+      set net [[[eco_find_inst $register] findITerm D] getNet]
       eco_touch $net
       dict set nets $local $net
     }
     cell {
       lassign $line - lane name master kind
       set cell [odb::dbInst_create $eco_block [$db findMaster $master] $name]
+      set ::eco_added($name) 1
       if {$cell eq "NULL"} {
         utl::error FLW 954 "ECO: cannot create $name ($master)."
       }
@@ -203,11 +326,12 @@ foreach line $lines {
 }
 
 # ------------------------------------------------------------------------------
-# Sweep of the old saturation logic
+# Sweep of logic left without loads
 # ------------------------------------------------------------------------------
 
 # A cell goes only when none of its outputs has a load left. Registers,
-# clock gates, held cells and macros stay whatever they drive.
+# clock gates, held cells and macros stay whatever they drive. The
+# saturation cells stay, since the new logic reads their output.
 set removed {}
 set pending [lmap net $old_nets {$net getName}]
 while {[llength $pending] > 0} {
@@ -265,7 +389,7 @@ while {[llength $pending] > 0} {
     odb::dbNet_destroy $net
   }
 }
-puts "ECO: [llength $removed] cells of the old saturation logic removed"
+puts "ECO: [llength $removed] cells without loads removed"
 
 set file [open $reports/eco_removed.txt w]
 foreach entry $removed {

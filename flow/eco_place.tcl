@@ -106,6 +106,41 @@ foreach inst $locked {
 # little left to move.
 global_placement -incremental -density 0.85
 detailed_placement
+
+# The first buffer on a register output that several lanes read goes back
+# beside its register, so that the start net stays as short as it was, and
+# the new nets behind it take the length. Every other cell is held while
+# it is placed.
+set taps {}
+foreach inst $new_cells {
+  if {[regexp {^split_eco_} [$inst getName]]} {
+    set driver NULL
+    foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver ne "NULL" && ![info exists is_new($driver)]} {
+      $inst setLocation {*}[$driver getLocation]
+      lappend taps $inst
+    }
+  }
+}
+if {[llength $taps] > 0} {
+  set held {}
+  foreach inst $new_cells {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $taps $inst] < 0} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+}
+puts "ECO: [llength $taps] taps placed beside their registers"
+
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }

@@ -35,13 +35,30 @@ report_checks -corner slow -path_delay max -to $endpoints -group_path_count 5 -e
 # Repair
 # ------------------------------------------------------------------------------
 
-# The new paths came out about 30 ps later on extracted wires than on
-# estimated ones, so repair aims that far above the flow's margin here, and
-# at its full effort, since area is cheap in the lanes.
-set_effort high
-set_opt_config -area_per_period 20
+# Each setting comes from run 023 (trial G, the lane logic of this script's
+# plan), whose placed database was routed and extracted with no repair.
+#   slew and load margins: the flow's own (flow/config.mk)
+#   setup margin 65 ps: the largest move of a new endpoint from estimated to
+#     extracted wires in that run (median 13 ps)
+#   upsizing alone, and only where a new end stands under the margin: in a
+#     try of trial G with threshold swaps and downsizing allowed, repair
+#     moved 2,067 new cells from LVT to RVT on their estimated slack, and
+#     the routed new ends ended 58 ps worse than with no repair at all
+#   ends within reach closed: some of the start's ends stand under the
+#     margin on estimated wires (the worst at -57.1 ps, met once extracted)
+#     and the fence holds them, so a repair that goes by the worst end
+#     would stop there
+#   buffers only for ends that sizing leaves under the margin; no logic
+#     rebuilds, since no recorded path needs one
+#   hold margin 5 ps: the flow's own
 repair_design -slew_margin 20 -cap_margin 10
-repair_timing -setup -setup_margin 30 -skip_last_gasp
+set_opt_config -close_reachable 1
+if {[eco_setup_below 65] > 0} {
+  repair_timing -setup -setup_margin 65 -sequence "size" -skip_size_down -skip_last_gasp
+}
+if {[eco_setup_below 65] > 0} {
+  repair_timing -setup -setup_margin 65 -sequence "size,buffer" -skip_size_down -skip_last_gasp
+}
 repair_timing -hold -hold_margin 5
 detailed_placement
 check_placement -verbose

@@ -70,17 +70,14 @@ puts "ECO: $unrouted of the open nets still without wires"
 # ------------------------------------------------------------------------------
 
 # Repair on the extracted wires, as the flow does after routing, inside the
-# same fence as before: only the new logic and its nets may change. The new
-# paths come out some 40 ps short once routed, which the default rounds take
-# as too far to pay, so -all_gains lets every gaining round stand. Without
-# -for_timing the extraction reaches timing only through a SPEF.
+# same fence as before: only the new logic and the nets that it drives may
+# change, by sizing and threshold swaps, as on the placement. The margins
+# are the flow's routed ones.
 set fence [eco_fence_up [eco_new_cells]]
-set_effort high
-set_opt_config -area_per_period 20
 extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 eco_report_endpoints "routed"
-repair_routed_timing -rounds 3 -setup_margin 2 -hold_margin 4 -all_gains \
-  -extract_args [list -ext_model_file $::env(RCX_RULES)]
+repair_routed_timing -rounds 3 -setup_margin 2 -hold_margin 4 \
+  -repair_args [list -sequence "size,vt_swap"] -extract_args [list -ext_model_file $::env(RCX_RULES)]
 extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 set endpoints [eco_report_endpoints "routed, repaired"]
 eco_fence_down $fence

@@ -105,14 +105,18 @@ dict for {name lane} $new_registers {
 # Balance
 # ------------------------------------------------------------------------------
 
-# The chains end with lengths that differ by one at most: each takes new
-# registers up to the common length, the cheapest pairs first.
+# Each new register joins the chain where it adds the least wire, the
+# cheapest pairs first, while that chain stays within the even share of
+# all flops plus a slack of 8. Chains that pass no lane then take none, and
+# no register reaches across the die to a chain of its own share, which
+# would load its output with a long scan wire. The core chains end at most
+# 16 flops apart, under 1% of their length.
+set balance_slack 8
 set total [llength $registers]
 dict for {chain members} $chains {
   incr total [llength $members]
 }
-set base   [expr {$total / $core_chains}]
-set spare  [expr {$total % $core_chains}]
+set limit [expr {($total + $core_chains - 1) / $core_chains + $balance_slack}]
 
 set pairs {}
 foreach register $registers {
@@ -132,11 +136,7 @@ foreach pair [lsort -real -index 0 $pairs] {
   if {[dict exists $chosen $name]} {
     continue
   }
-  set current [dict get $length $chain]
-  if {$current < $base || ($current == $base && $spare > 0)} {
-    if {$current == $base} {
-      incr spare -1
-    }
+  if {[dict get $length $chain] < $limit} {
     dict set chosen $name $chain
     dict incr length $chain
   }

@@ -47,8 +47,8 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*}
 # ------------------------------------------------------------------------------
 
 # Every cell that the start database does not hold counts as new: the
-# copied cones, the new registers and whatever repair has added since. The
-# patch writes the names of the start cells before it changes anything.
+# copied lane logic, the new registers and whatever repair has added since.
+# The patch writes the names of the start cells before it changes anything.
 proc eco_new_cells {} {
   set file [open $::env(ECO_START_CELLS)]
   foreach name [split [read $file] \n] {
@@ -65,16 +65,28 @@ proc eco_new_cells {} {
 }
 
 # Repair may size, buffer and move only the new cells, the cells that repair
-# adds and the nets they touch. Every other cell and net is held and locked
-# for the step, so that no start cell changes or moves. What was held before
-# keeps its hold afterwards.
+# adds and the nets that they drive. Every other cell and net is held and
+# locked for the step, so that no start cell changes, moves or gets another
+# driver, and a start net keeps its buffering. What was held before keeps
+# its hold afterwards.
 proc eco_fence_up {new_cells} {
   set block [ord::get_db_block]
   foreach inst $new_cells {
     set is_new($inst) 1
+  }
+  foreach inst $new_cells {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
+      if {$net eq "NULL" || [$net isSpecial]} {
+        continue
+      }
+      set start_driven 0
+      foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal] && ![info exists is_new([$pin getInst])]} {
+          set start_driven 1
+        }
+      }
+      if {!$start_driven} {
         set open($net) 1
       }
     }
@@ -131,3 +143,17 @@ proc eco_report_endpoints {label} {
     $label $setup $hold [worst_slack -max -corner slow] [worst_slack -min -corner fast]]
   return $endpoints
 }
+
+# Number of new endpoints under a setup slack
+proc eco_setup_below {margin} {
+  set count 0
+  foreach pin [get_pins -of_objects [get_cells {*u_lane.rq_guard* *u_lane.rq_sticky* *u_lane.result*}] \
+                 -filter "name == D"] {
+    if {[get_property $pin slack_max] < $margin} {
+      incr count
+    }
+  }
+  puts "ECO: $count new endpoints under $margin ps of setup slack"
+  return $count
+}
+

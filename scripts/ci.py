@@ -352,7 +352,8 @@ ECO_STEPS = [
     ("eco_m7", 10, check_script("scripts/check_m7_tracks.py", f"{ECO}/final.def")),
     ("eco_scan_shift", 15, own_make("eco_scan_shift", f"scan-shift NETLIST={ECO}/final.v SCAN_BUILD=build/eco/scan")),
     ("eco_xprop", 10, own_make("eco_xprop", f"xprop XPROP_OUT=build/eco/xprop "
-                               f"XPROP_SWAP='{ECO_RTL}/kdh_lane.sv {ECO_RTL}/kdh_lanes.sv'")),
+                               f"XPROP_SWAP='{ECO_RTL}/kdh_lane.sv {ECO_RTL}/kdh_lanes.sv' "
+                               f"XPROP_ADD={ECO_RTL}/kdh_rounding.sv")),
     ("eco_unit_check", 10, own_make("eco_unit_check", "unit-check UNIT_CHECK_DESIGN=eco/design.json "
                                     "UNIT_CHECK_OUT=build/eco/unit_check")),
     ("eco_operand_latency", 10, own_make("eco_operand_latency",

@@ -16,6 +16,8 @@ from eco_def import Def  # noqa: E402
 from report_repair_cells import cause_of  # noqa: E402
 
 LANE_NAME = re.compile(r"u_lanes\.g_slice\\?\[(\d)\\?\]\.g_lane\\?\[(\d+)\\?\]\.")
+ENDPOINTS = re.compile(r"^ECO: (placed|repaired|routed|routed, repaired)\s+new endpoints setup\s+(-?[\d.]+) "
+                       r"hold\s+(-?[\d.]+),")
 ECO_NAME = re.compile(r"^eco_l(\d+)_(round|guard)_")
 NEW_REGISTER = re.compile(r"\.u_lane\.rq_(guard|sticky)\$")
 SHIFTED = re.compile(r"\.u_lane\.rq_shifted\\?\[\d+\\?\]\$")
@@ -229,6 +231,26 @@ def main():
                      f"{max(distances):.1f}" if distances else ""])
     table(["Lane", "Round", "Guard/sticky", "Registers", "Repair", "Removed", "Nets", "Mean (um)",
            "Max (um)"], body)
+
+    # Worst slacks of the new endpoints by step, from the lines that the
+    # repair and route steps print
+    stages = []
+    for log in ("repair.log", "route.log"):
+        path = os.path.join(args.reports, log)
+        if not os.path.exists(path):
+            sys.exit(f"eco_report: {path} is missing")
+        with open(path) as text:
+            for line in text:
+                match = ENDPOINTS.match(line)
+                if match:
+                    stages.append(list(match.groups()))
+    if [stage[0] for stage in stages] != ["placed", "repaired", "routed", "routed, repaired"]:
+        sys.exit(f"eco_report: the step logs give the stages {[stage[0] for stage in stages]}")
+    lines.append("The worst slacks of the new endpoints, setup at SS and hold at FF, are given below by "
+                 "step: on estimated wires before and after repair, then on the router's extraction "
+                 "before and after its repair.")
+    lines.append("")
+    table(["Step", "Setup (ps)", "Hold (ps)"], stages)
 
     moved = [row for row in rows if row[0] in ("moved", "resized") and row[3] != "fill"]
     lines.append(f"Start cells moved or resized: {len(moved)}.")

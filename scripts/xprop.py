@@ -28,7 +28,7 @@ class XpropError(Exception):
 # File list
 # ------------------------------------------------------------------------------
 
-def design_files(swaps):
+def design_files(swaps, additions):
     design = json.loads((ROOT / "design.json").read_text())
     files = [ROOT / name for name in design["files"]]
     files += sorted((ROOT / "rtl" / "macros").glob("*.sv"))
@@ -39,6 +39,11 @@ def design_files(swaps):
         if swap.name not in by_name:
             raise XpropError(f"{swap} replaces no design file of that name")
         files[files.index(by_name[swap.name])] = swap
+    for addition in additions:
+        addition = Path(addition).resolve()
+        if addition.name in by_name:
+            raise XpropError(f"{addition} is a design file already; give it as --swap")
+        files.insert(len(design["files"]), addition)
 
     for path in files:
         if not path.is_file():
@@ -98,6 +103,8 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--swap", action="append", default=[],
                         help="a file that replaces the design file of the same name")
+    parser.add_argument("--add", action="append", default=[],
+                        help="a file that the design gains")
     args = parser.parse_args()
 
     out = (ROOT / args.out).resolve()
@@ -107,7 +114,7 @@ def main():
         log.unlink()
 
     try:
-        files = design_files(args.swap)
+        files = design_files(args.swap, args.add)
         files += cell_models(files)
         files.append(HARNESS)
         file_list = out / "files.f"
