@@ -13,12 +13,14 @@ export FLOW_HOME ?= /opt/orfs/flow
 XPROP_OUT    ?= build/xprop
 XPROP_SEED   ?= 1
 XPROP_SWAP   ?=
+XPROP_ADD    ?=
 export XPROP_SIM = poppy sim --threads 1 --build-threads 1 --timescale 1ns/1ps -nospecify \
                    -f {files} --top {top} --seed {seed}
 
 .PHONY: xprop
 xprop:
-	python3 scripts/xprop.py --out $(XPROP_OUT) --seed $(XPROP_SEED) $(foreach file,$(XPROP_SWAP),--swap $(file))
+	python3 scripts/xprop.py --out $(XPROP_OUT) --seed $(XPROP_SEED) $(foreach file,$(XPROP_SWAP),--swap $(file)) \
+	  $(foreach file,$(XPROP_ADD),--add $(file))
 
 # ------------------------------------------------------------------------------
 # Bench runs with the unit assertions bound in

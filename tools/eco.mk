@@ -57,17 +57,30 @@ $(ECO_BUILD)/synth.v: $(ECO_SOURCE_TARGET) tools/synth.tcl $(KDH_SDC)
 # Layout steps
 # ------------------------------------------------------------------------------
 
-$(ECO_BUILD)/cones.txt: $(ECO_BUILD)/synth.v scripts/eco_cones.py
-	python3 scripts/eco_cones.py $< $@ --summary $(ECO_REPORTS)/cones.rpt
+# The new logic of one lane is synthesized on its own, on the register
+# outputs as the start database drives them, within the budgets of its
+# paths. The plan places a copy in every lane.
+ECO_DELTA_TOP      = kdh_rounding_taps
+ECO_DELTA_SOURCES  = $(ECO_SRC)/rtl/kdh_rounding.sv eco/kdh_rounding_taps.sv
+ECO_DELTA_SDC      = eco/rounding_budget.sdc
+
+$(ECO_BUILD)/delta.v: $(ECO_SOURCE_TARGET) tools/synth_delta.tcl $(ECO_DELTA_SDC) eco/kdh_rounding_taps.sv
+	mkdir -p $(ECO_REPORTS)
+	$(SYNTHESIS) tools/synth_delta.tcl $@.new $(ECO_DELTA_SDC) $(ECO_REPORTS) $(ECO_DELTA_TOP) $(ECO_DELTA_SOURCES) \
+	  2>&1 | tee $(ECO_REPORTS)/delta.log
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_BUILD)/plan.txt: $(ECO_BUILD)/delta.v $(ECO_BUILD)/synth.v scripts/eco_plan.py
+	python3 scripts/eco_plan.py $(ECO_BUILD)/delta.v $(ECO_BUILD)/synth.v $@ --summary $(ECO_REPORTS)/plan.rpt
 
 $(ECO_BUILD)/eco.sdc: $(ECO_START_TARGET) scripts/eco_sdc.py
 	mkdir -p $(ECO_REPORTS)
 	python3 scripts/eco_sdc.py $(ECO_START)/final.sdc $@
 
-$(ECO_BUILD)/1_patched.odb: $(ECO_START_TARGET) $(ECO_BUILD)/cones.txt $(ECO_BUILD)/eco.sdc \
+$(ECO_BUILD)/1_patched.odb: $(ECO_START_TARGET) $(ECO_BUILD)/plan.txt $(ECO_BUILD)/eco.sdc \
                             flow/eco_setup.tcl flow/eco_patch.tcl flow/eco_scan.tcl
 	$(ECO_ENV) ECO_INPUT=$(abspath $(ECO_START))/final.odb ECO_OUTPUT=$(abspath $@) \
-	  ECO_PLAN=$(abspath $(ECO_BUILD))/cones.txt \
+	  ECO_PLAN=$(abspath $(ECO_BUILD))/plan.txt \
 	  $(ECO_LAYOUT) flow/eco_patch.tcl 2>&1 | tee $(ECO_REPORTS)/patch.log
 
 $(ECO_BUILD)/2_placed.odb: $(ECO_BUILD)/1_patched.odb flow/eco_place.tcl
