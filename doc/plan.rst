@@ -705,8 +705,54 @@ to 14 and runs the scan shift simulation on its netlist. The requantizer
 serves both layers while only the pointwise layer rounds. The round is
 enabled by the pointwise flag of the pass at the shift stage, the slice's
 requantizer record that is valid in the cycle ``rq_shifted`` loads, and the
-flag is taken into the guard and sticky registers, which stay 0 for a
-depthwise pass. A flag timed with the result register would still hold the
-previous pass's layer while the round is formed. The requantizer slack
-script reports both slacks at each layout, and the floorplan check reports
-the free area.
+flag is taken into the guard register, which stays 0 for a depthwise pass.
+Rounding up needs the guard bit, so the sticky register is not gated. A flag
+timed with the result register would still hold the previous pass's layer
+while the round is formed. The requantizer slack script reports both slacks
+at each layout, and the floorplan check reports the free area.
+
+9.1 The change as built
+-----------------------
+
+The rounding logic of a lane is one module, ``kdh_rounding``, that the ECO
+patch adds beside the lane's requantizer. Its structure follows from the
+paths measured on the ECO of release 1.1 (run 023), whose cones, copied
+from a synthesis of the whole patched block, came out at -1170 ps before
+repair. Three causes were found there: the slice's pass-type flag tied to
+16 lanes on one start net, the copies of the shift decode hung on the
+start's ``shift_ring`` flip-flops, and sticky cones of 9 to 12 levels that
+also copied 36 to 42 cells of the existing shifter in each lane.
+
+- The guard and sticky bits come from the low bits of the product alone. The
+  product, with a zero below it for the guard position, is shifted by 16, 8,
+  4, 2 and 1 in that order, and each step keeps only the bits that the later
+  steps can still move to position 0 (16, 8, 4, 2 and 1 bits). The bits that
+  a step shifts out all lie below the guard position, so the sticky bit is
+  the OR of those groups, each gated by its shift bit. This takes 31
+  multiplexer bits and five short OR trees, at most seven levels, and shares
+  nothing with the existing shifter.
+- The increment is formed from the shifted value alone, beside the
+  saturation select: ``rounded = increment ? shifted[7:0] + 1 :
+  saturated``, with ``increment`` set by the round decision, ``in_range``
+  and ``shifted[7:0] != 127``. The saturated value is taken from the data
+  input of the start's result register, so the existing saturation cells
+  stay, and each of its eight weak drivers gains a single load.
+- The module is synthesized once, on its own, with its inputs as the start
+  drives them: every register gives its inverted output, so no inverter is
+  added on a register output. The plan copies it into each of the 64 lanes.
+  Its budget (``eco/rounding_budget.sdc``) takes the input arrivals, the
+  load of the result register's wire and the output margin from the placed
+  layouts of run 023.
+- A lane reads a start register where the start drives that value hardest,
+  behind a buffer of the start if there is one. The slice's flag gets a
+  tree of new buffers: one beside its register, so that the start net keeps
+  its length, and one for each group of four lanes.
+- The guard and sticky registers join the chain that passes their leaf. The
+  core chains may end up to 16 flip-flops apart, under 1% of their length,
+  so that no new register loads its output with a scan wire across the die.
+
+Repair stays inside the ECO's fence: only new cells may change, and only
+nets that new cells drive. The placed repair aims 65 ps above zero, the
+largest move of a new endpoint from estimated to extracted wires in run
+023, and upsizes cells only where a new endpoint stands under that margin.
+The routed repair sizes and swaps thresholds alone.
