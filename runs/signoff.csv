@@ -14,7 +14,7 @@ kdh,synth_cells,108884
 kdh,timed_endpoints,131335
 kdh,wire_length_um,1.62135e+06
 kdh_eco,bench_cycles_per_position,289.44
-kdh_eco,cell_area_um2,21919.2
+kdh_eco,cell_area_um2,21377.1
 kdh_eco,core_area_um2,117574
 kdh_eco,die_area_um2,117574
 kdh_eco,excepted_endpoints,8
@@ -22,8 +22,8 @@ kdh_eco,exceptions,6
 kdh_eco,hold_slack_ns,0.007249
 kdh_eco,max_delays_ns,0.68
 kdh_eco,period_ns,0.68
-kdh_eco,power_mw,279.441
-kdh_eco,setup_slack_ns,0.013565
-kdh_eco,synth_cells,122259
+kdh_eco,power_mw,279.251
+kdh_eco,setup_slack_ns,0.015534
+kdh_eco,synth_cells,115172
 kdh_eco,timed_endpoints,131847
-kdh_eco,wire_length_um,1.70866e+06
+kdh_eco,wire_length_um,1.66221e+06
