@@ -49,3 +49,39 @@ unit-check:
 	    || { echo "unit-check: run $$test failed, see $(UNIT_CHECK_OUT)/$$test.log"; exit 1; }; \
 	done
 	@echo "unit-check: all runs passed"
+
+# ------------------------------------------------------------------------------
+# Bench runs with the idle-flag assertion bound in
+# ------------------------------------------------------------------------------
+
+# tests/assertions/kdh_idle_check.sv shows the prologue term of the
+# sequencer's idle flag masked. IDLE_CHECK_FAULT names a patch that is
+# applied to a copy of the design's files first, to see the assertion fail.
+# A run that never reaches the assertion's condition fails too.
+IDLE_CHECK_OUT    ?= build/idle_check
+IDLE_CHECK_DESIGN ?= design.json
+IDLE_CHECK_RUNS   ?= $(UNIT_CHECK_RUNS)
+IDLE_CHECK_FAULT  ?=
+
+.PHONY: idle-check
+idle-check:
+	rm -rf $(IDLE_CHECK_OUT) && mkdir -p $(IDLE_CHECK_OUT)/src
+	python3 -c 'import json; d = json.load(open("$(IDLE_CHECK_DESIGN)")); print("\n".join(d["files"]))' \
+	  > $(IDLE_CHECK_OUT)/design.f
+	$(if $(IDLE_CHECK_FAULT),cp $$(cat $(IDLE_CHECK_OUT)/design.f) $(IDLE_CHECK_OUT)/src/ && \
+	  patch -s -d $(IDLE_CHECK_OUT)/src -p2 < $(IDLE_CHECK_FAULT) && \
+	  sed -i 's|.*/|$(IDLE_CHECK_OUT)/src/|' $(IDLE_CHECK_OUT)/design.f)
+	python3 -c 'import json; d = json.load(open("$(IDLE_CHECK_DESIGN)")); print("\n".join(d["bench"]["files"] + ["tests/assertions/kdh_idle_check.sv"]))' \
+	  >> $(IDLE_CHECK_OUT)/design.f
+	for run in $(IDLE_CHECK_RUNS); do \
+	  test=$${run%%,*}; seed=$${run#*,}; [ "$$seed" = "$$run" ] && seed=1; \
+	  poppy sim --threads 1 --build-threads 4 --timescale 1ns/1ps -nospecify --top kdh_tb \
+	    $(UNIT_CHECK_CELLS) rtl/macros/*.sv -f $(IDLE_CHECK_OUT)/design.f \
+	    +test=$$test +seed=$$seed +period_ns=0.68 > $(IDLE_CHECK_OUT)/$$test.log 2>&1; \
+	  grep -qx 'BENCH PASS' $(IDLE_CHECK_OUT)/$$test.log \
+	    || { grep -m 1 'front idle would follow' $(IDLE_CHECK_OUT)/$$test.log; \
+	         echo "idle-check: run $$test failed, see $(IDLE_CHECK_OUT)/$$test.log"; exit 1; }; \
+	  grep -q 'idle check: [1-9]' $(IDLE_CHECK_OUT)/$$test.log \
+	    || { echo "idle-check: run $$test never reached a prologue without a frame"; exit 1; }; \
+	done
+	@echo "idle-check: all runs passed"
