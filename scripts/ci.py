@@ -243,6 +243,18 @@ def own_make(key, target):
     return step
 
 
+def fails_with(target, message):
+    """A make target run on a planted fault, which must fail with the message."""
+    def step(log, timeout):
+        status, output = run(f"make --no-print-directory {target}", log, timeout)
+        if status == 0:
+            raise StepFailed("passed on the planted fault")
+        if message not in output:
+            raise StepFailed(f"exit {status} without '{message}'")
+        return f"failed as planted: {message}"
+    return step
+
+
 def summary_figure(path, label):
     match = re.search(rf"^{re.escape(label)}\s+(-?[\d.]+)", path.read_text(), re.MULTILINE)
     if not match:
@@ -307,6 +319,12 @@ STEPS = [
                              "-j 4 --out build/signoff/ci-function")),
     ("eco_function", 10, signoff("make --no-print-directory eco-src && signoff run signoff/kdh_eco.toml "
                                  "--only lock,design,bench,coverage -j 4 --out build/eco_func/ci-signoff")),
+    ("eco_idle_check", 10, own_make("eco_idle_check", "eco-src && make --no-print-directory idle-check "
+                                    "IDLE_CHECK_DESIGN=eco/design.json IDLE_CHECK_OUT=build/eco/idle_check")),
+    ("eco_idle_fault", 5, fails_with("eco-src && make --no-print-directory idle-check "
+                                     "IDLE_CHECK_DESIGN=eco/design.json IDLE_CHECK_OUT=build/eco/idle_fault "
+                                     "IDLE_CHECK_FAULT=tests/faults/idle_prologue_empty.patch IDLE_CHECK_RUNS=frames",
+                                     "front idle would follow the prologue term")),
     ("flow", 90, plain("make gds")),
     ("early", 10, signoff("signoff run signoff/kdh.toml --early build/kdh/placed.def "
                           "--out build/signoff/ci-early")),
