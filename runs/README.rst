@@ -31,6 +31,7 @@ Run   Stage reached    WNS (ps)  TNS (ps)  Hold (ps) Overflow   DRC   Area (um2)
 021   sign-off (13)    +15.5     0         +7.2      --         0     117,574    021
 022   sign-off (14)    +15.5     0         +7.2      --         0     117,574    022
 023   ECO slack (15)   +15.5     0         +7.2      --         0     117,574    023
+024   sign-off (16)    +15.5     0         +7.2      --         0     117,574    024
 ===== ================ ========= ========= ========= ========== ===== ========== ========
 
 Area is the core area. WNS and TNS are setup at SS, hold is the worst at
@@ -53,5 +54,7 @@ trials are listed in the record. (14) Release 1.1: ``make signoff`` from a
 clean checkout with the release bars, both databases; the ECO database's
 setup is +13.6 ps. (15) Trials A to G of the rounding ECO's structure and
 repair on run 022's frozen database; the figures are trial G's, with
-sign-off's slack check only. Run 014 also holds trial
-layouts T1 to T5, listed in its record.
+sign-off's slack check only. (16) Release 1.2: ``make
+signoff`` from a clean checkout with the release bars, both databases; the
+ECO database's setup is +15.5 ps. Run 014 also holds trial layouts T1 to
+T5, listed in its record.
