@@ -143,3 +143,38 @@ report-clock:
 	$(CHECK_PYTHON) scripts/report_clock_tree.py --report $(CLOCK_REPORT_DIR)/clock_tree.rpt \
 	  --summary $(CLOCK_REPORT_DIR)/clock_summary.rpt \
 	  $(foreach session,$(CLOCK_SESSIONS),$(CLOCK_REPORT_DIR)/$(call clock_word,$(session),1)_$(call clock_word,$(session),2).tsv)
+
+# ------------------------------------------------------------------------------
+# Clock segments and hold buffers
+# ------------------------------------------------------------------------------
+
+# Insertion cut at the clock gates, from the func tables of report-clock
+SEGMENT_NETLIST ?= $(KDH_BUILD)/final.v
+
+.PHONY: report-clock-segments
+report-clock-segments:
+	$(CHECK_PYTHON) scripts/report_clock_segments.py --netlist $(SEGMENT_NETLIST) \
+	  --report $(CLOCK_REPORT_DIR)/clock_segments.rpt \
+	  $(CLOCK_REPORT_DIR)/func_SS.tsv $(CLOCK_REPORT_DIR)/func_FF.tsv
+
+# Hold buffers by the clock gates of their paths, one session a mode and corner
+HOLD_CELLS_DB       ?= $(CLOCK_DB)
+HOLD_CELLS_SPEF_SS  ?= $(CLOCK_SPEF_SS)
+HOLD_CELLS_SPEF_FF  ?= $(CLOCK_SPEF_FF)
+HOLD_CELLS_DIR      ?= $(KDH_BUILD)/reports/hold_cells
+HOLD_CELLS_SESSIONS ?= func:FF func:SS
+
+define hold_cells_session
+	CHECK_DB=$(HOLD_CELLS_DB) CHECK_SDC=constraints/kdh_$(1).sdc CHECK_SPEF=$(HOLD_CELLS_SPEF_$(2)) \
+	  CHECK_MODE=$(1) CHECK_CORNER=$(2) CHECK_OUTPUT=$(HOLD_CELLS_DIR)/$(1)_$(2).tsv \
+	  $(CHECK_LAYOUT) scripts/report_hold_cells.tcl > $(HOLD_CELLS_DIR)/$(1)_$(2).log 2>&1 \
+	  || { tail -5 $(HOLD_CELLS_DIR)/$(1)_$(2).log; exit 1; }
+
+endef
+
+.PHONY: report-hold-cells
+report-hold-cells:
+	mkdir -p $(HOLD_CELLS_DIR)
+	$(foreach session,$(HOLD_CELLS_SESSIONS),$(call hold_cells_session,$(call clock_word,$(session),1),$(call clock_word,$(session),2)))
+	$(CHECK_PYTHON) scripts/report_hold_cells.py --report $(HOLD_CELLS_DIR)/hold_cells.rpt \
+	  $(foreach session,$(HOLD_CELLS_SESSIONS),$(HOLD_CELLS_DIR)/$(subst :,_,$(session)).tsv)
