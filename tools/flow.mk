@@ -44,6 +44,20 @@ ORFS_DONT_USE  = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
 # 021). The hook before the tree marks the copies of the kp_ data gate as
 # leaves. The hook
 # after detailed routing repairs timing on the extracted wires.
+#
+# CLOCK_TREE=designed builds the tree of plan section 5.4 in the hook before
+# the builder's call, which then keeps it (-keep_tree). The builder makes
+# only the trees below the branches, in LVT clusters of at most 24 sinks
+# within 50 um (run 026).
+CLOCK_TREE    ?= builder
+ifeq ($(CLOCK_TREE),designed)
+CTS_SETTINGS   = CTS_ARGS='-keep_tree' \
+                 KDH_TREE_ARGS='-no_inverters -max_skew 20 -sink_clustering_size 24 -sink_clustering_max_diameter 50'
+else ifeq ($(CLOCK_TREE),builder)
+CTS_SETTINGS   = CTS_ARGS='-sink_clustering_enable -no_inverters -latency_as_skew -max_skew 50'
+else
+$(error CLOCK_TREE is $(CLOCK_TREE), neither builder nor designed)
+endif
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
          DESIGN_CONFIG=$(abspath flow/config.mk) \
          OPENROAD_EXE=$(LAYOUT) NUM_CORES=$(THREADS) \
@@ -52,7 +66,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
          KDH_MARGINS=$(abspath $(KDH_MARGINS)) \
          KDH_CTS_HOOK=$(abspath tools/cts_leaf_gates.tcl) \
          POST_DETAIL_ROUTE_TCL=$(abspath tools/route_repair.tcl) \
-         CTS_ARGS='-sink_clustering_enable -no_inverters -latency_as_skew -max_skew 50' \
+         KDH_CLOCK_TREE=$(CLOCK_TREE) $(CTS_SETTINGS) \
          DONT_USE_CELLS='$(ORFS_DONT_USE)' \
          -o $(ORFS_RESULTS)/1_2_yosys.v -o $(ORFS_RESULTS)/1_2_yosys.sdc
 
