@@ -34,7 +34,7 @@ STAMPS = $(KDH_BUILD)/stamps
 define stamp
 $(STAMPS)/$(1).sha256: FORCE
 	@mkdir -p $$(@D)
-	@cat $(2) | sha256sum > $$@.new
+	@{ cat $(2); $(if $(3),echo "$(3)";) } | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
 endef
 
@@ -42,16 +42,16 @@ SYNTH_INPUTS     = $(RTL_FILES) $(KDH_SDC) tools/synth.tcl
 FLOORPLAN_INPUTS = $(KDH_MARGINS) flow/config.mk tools/flow.mk flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl \
                    flow/m7_reserve.tcl flow/scan_swap.tcl flow/floorplan_export.tcl
 PLACE_INPUTS     = flow/place_repair.tcl flow/place_export.tcl flow/sram_nets.tcl
-CTS_INPUTS       = flow/cts_prepare.tcl flow/clock_gates.tcl tools/cts_leaf_gates.tcl flow/cts_finish.tcl flow/scan_stitch.tcl flow/crossing_pins.tcl flow/via_resistance.tcl \
+CTS_INPUTS       = flow/cts_prepare.tcl flow/clock_gates.tcl flow/clock_tree.tcl flow/clock_balance.tcl tools/cts_leaf_gates.tcl flow/cts_finish.tcl flow/scan_stitch.tcl flow/crossing_pins.tcl flow/via_resistance.tcl \
                    flow/sram_nets.tcl
-ROUTE_INPUTS     = flow/m7_reserve.tcl flow/grt_prepare.tcl flow/grt_finish.tcl flow/sram_nets.tcl tools/route_repair.tcl flow/lite_trim.tcl flow/crossing_pins.tcl
+ROUTE_INPUTS     = flow/m7_reserve.tcl flow/grt_prepare.tcl flow/clock_trim.tcl flow/clock_balance.tcl flow/grt_finish.tcl flow/sram_nets.tcl tools/route_repair.tcl flow/lite_trim.tcl flow/crossing_pins.tcl
 FINAL_INPUTS     = flow/final_export.tcl
 
 $(eval $(call stamp,synth,$(SYNTH_INPUTS)))
 $(eval $(call stamp,floorplan,$(FLOORPLAN_INPUTS)))
 $(eval $(call stamp,place,$(PLACE_INPUTS)))
-$(eval $(call stamp,cts,$(CTS_INPUTS)))
-$(eval $(call stamp,route,$(ROUTE_INPUTS)))
+$(eval $(call stamp,cts,$(CTS_INPUTS),clock tree $(CLOCK_TREE)))
+$(eval $(call stamp,route,$(ROUTE_INPUTS),clock tree $(CLOCK_TREE)))
 $(eval $(call stamp,final,$(FINAL_INPUTS)))
 
 .PHONY: FORCE

@@ -135,7 +135,7 @@ while {[llength $frontier] > 0} {
 set candidates {}
 foreach net $tree_nets {
   set driver [kdh_driver $net]
-  if {$driver eq "NULL"} {
+  if {$driver eq "NULL" || [$driver isDoNotTouch] || [$net isDoNotTouch]} {
     continue
   }
   set points {}
@@ -237,7 +237,7 @@ foreach inst [$block getInsts] {
     $input disconnect
     $input connect $choice
     set driver [kdh_driver $choice]
-    if {[string match BUF* [[$driver getMaster] getName]]} {
+    if {[string match BUF* [[$driver getMaster] getName]] && ![$driver isDoNotTouch]} {
       $driver swapMaster $strong
     }
     estimate_parasitics -placement
@@ -493,9 +493,16 @@ puts "scan_en tree: [llength $scan_tree] buffers and inverters held with their n
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
+# With the designed tree, hold is repaired on the extracted wires alone,
+# after its padding is trimmed there. On estimated wires it padded paths that
+# the extracted ones did not need (run 025).
 source [file join [file dirname [info script]] sram_nets.tcl]
 set sram_held [kdh_hold_sram_nets]
-repair_timing_helper
+if {$::env(KDH_CLOCK_TREE) eq "designed"} {
+  repair_timing_helper -setup
+} else {
+  repair_timing_helper
+}
 kdh_release_sram_nets $sram_held
 detailed_placement
 check_placement

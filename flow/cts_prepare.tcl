@@ -8,6 +8,17 @@ source [file join [file dirname [info script]] clock_gates.tcl]
 # to M7, and M5 is the layer it mostly takes.
 set_wire_rc -clock -layer M5
 
+# Clock gates as leaves of the tree
+source $::env(KDH_CTS_HOOK)
+
+# The designed tree of plan section 5.4 is built here, and the builder's own
+# call after this hook keeps it. The builder's tree takes the SRAM and quad
+# sum latencies below as skew instead.
+if {$::env(KDH_CLOCK_TREE) eq "designed"} {
+  source [file join [file dirname [info script]] clock_tree.tcl]
+  return
+}
+
 # Each macro input needs 58 ps of hold at FF against about 40 ps of
 # clock-to-output, so the SRAM clock pins are asked to arrive 25 ps ahead of
 # the registers. The tree builds this latency as skew and then drops it from
@@ -28,5 +39,3 @@ if {[llength $quad_clocks] != 288} {
 }
 set_clock_latency 12 $quad_clocks
 
-# Clock gates as leaves of the tree
-source $::env(KDH_CTS_HOOK)
