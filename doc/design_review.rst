@@ -266,6 +266,62 @@ E6  The plan's schedule kept  minor    Plan section 3.1: the  Review of the
                                        and are labelled so.
 === ========================= ======== ====================== ================
 
+The designed clock tree (plan section 5.4) was reviewed from the
+requirements and the plan alone. The cases worked were a line-buffer window
+path across two gates, a lane path across slices, a ``kp_`` port register,
+an SRAM input at FF and a ``lite_clk`` crossing at both corners. The findings
+are listed below.
+
+=== ========================= ======== ====================== ================
+ID  Failing case              Severity Fix                    Covered by
+=== ========================= ======== ====================== ================
+C1  A ``kp_`` data register   serious  Plan section 5.4: the  Sign-off port
+    clocked at the common              port budgets count     skew check
+    arrival of 445 ps misses           from the mean arrival
+    the 340 ps output budget           at the port registers
+    by 170 ps if the budget            (integration notes,
+    counts from the pin, and           section 5.5), which
+    the plan did not say               the section now
+    where it counts from.              states.
+C2  A gate copy at a root is  serious  Not changed in the     Flow setup
+    clocked about 185 ps               RTL: the copies share  report of every
+    before its registers,              their gate's enable    trial of run 026
+    so its enable path from            net, which the flow    (no gate enable
+    a register in another              times and repairs as   among the worst
+    column loses that much             a clock-gating check.  paths)
+    of the period.
+C3  The sequencer and the     minor    Not changed: the       Run 026 (worst
+    broadcast file stand on            columns follow the     setup paths)
+    the border of slices 1             slices. The section
+    and 2, so their paths to           names the border, and
+    the far slices part at             cross-column paths
+    the band buffer, about             are timed as any
+    35 ps of derate at SS.             other.
+C4  A branch that routes 40   serious  Plan section 5.4: the  Run 026, trial
+    ps late has no padding             padding is trimmed by  D7
+    to take out, and a                 threshold flavour on
+    second balance on                  the extracted wires;
+    estimates cannot see               branches without
+    it.                                padding set the
+                                       common arrival.
+C5  An SRAM branch 27 ps      serious  Plan sections 5.4 and  Run 026 (SRAM
+    ahead at FF, with 5 ps             8: each macro pin is   lead of every
+    of spread, leads its               a branch of its own,   macro in the
+    earliest input register            40 ps ahead at FF,     trials)
+    by 17 ps, under the 25             and the SRAM step
+    ps that section 8 needs.           checks each pin
+                                       against its own
+                                       earliest register.
+C6  Counts and words: the     minor    Plan section 5.4       Review of the
+    sinks left out the                 corrected.             section
+    ``kp_`` registers,
+    "three branches" named
+    two kinds, and the
+    derate spans did not
+    follow from the arrivals
+    given.
+=== ========================= ======== ====================== ================
+
 2 Checked without a fault
 =========================
 
@@ -288,3 +344,9 @@ The following were recomputed from the plan and found to close:
 - the demand on M5 to M7 where the macro rows meet the band
 - the static IR drop with the bump assumption, about 2.1% at 50 mW of cell
   power
+- the insertion budget of the designed clock tree, 445 ps over the 318 um
+  trunk and the trees below the branches
+- the ``lite_clk`` crossing against the designed core tree, at SS and FF
+- scan shift with the gate copies, each opened by ``scan_en``
+- the designed tree's cells against the SLVT limit and the reserved M7
+  tracks

@@ -112,8 +112,8 @@ u_comp     Band, east part                      10 x 256x128 in the rows, east
 u_peak     Band, east part                      3 x 256x64 in the band
 u_emit     Band, east end, next to the keypoint None
            pins
-u_cfg      Band, above the south pins near the  None
-           middle
+u_cfg      Band, middle, north half (section    None
+           6.3)
 ========== ==================================== ==============================
 
 3 Schedule
@@ -336,7 +336,10 @@ that gate's 128 registers into groups of at most 16 within 40 um and puts a
 copy of the gate, sized for its group, at the centre of each. The builder
 takes the copies as leaves, so each is clocked one gate delay before its
 registers, and its skew is bounded at 50 ps. This gave 15.5 ps of setup in
-sign-off on trial A9 of run 021.
+sign-off on trial A9 of run 021. Release 1.2 keeps this tree. The designed structure of section 5.4, a
+scripted trunk to one root for each column of the floorplan with the gates
+copied to those roots, is built as an alternative and replaces it once it
+meets the release bars.
 
 The SoC keeps the skew between the ``clk`` and ``lite_clk`` ports within the
 limit that the integration notes give in section 1.1 (15 ps). The constraints
@@ -402,6 +405,131 @@ the case analysis lifted, then a split of every net of over 24 loads across more
 60 um (or of more than 100 um) in two by location, then larger cells until
 each net's estimated slew is under half the 320 ps limit. The tree is then
 held as it stands.
+
+5.4 Clock tree
+--------------
+
+The core clock reaches 29,975 sinks: 26,219 registers below the 122 clock
+gates (128 of them below the leaf copies of the ``kp_`` data gate), 3,717
+registers and 39 SRAM clock pins without a gate. The data flow runs along
+the band in five columns, and most paths join registers of one column. Each
+lane slice reads its own macros and writes its own lanes, and the east part
+holds the normalizer, compressor, peak selector and emitter. The columns are
+the four slices, bordered halfway across the channels between their macros
+(x = 76.4, 153.9 and 231.4 um), and the east part from the east macro edge of
+slice 3 (x = 307.8 um). The sequencer and the broadcast file stand on the
+border of slices 1 and 2, so their paths to the far slices part from the
+capture clock at the band buffer.
+
+The tree is built in three levels, each by its own step.
+
+============ ================================== ===============================
+Level        Cells                              Built by
+============ ================================== ===============================
+Trunk        From the pin to the five column    Script, by query of the macros
+             roots: a buffer by the pin, one    and registers
+             in the band, one for each pair
+             of slices and one for the east
+             part, repeaters on long wires
+Branches     At each root: a copy of every      Script
+             gate with at least 16 registers
+             in the column, one buffer for the
+             ungated registers, one for the
+             ``kp_`` leaf gates and one for
+             each SRAM clock pin, each behind
+             its padding
+Below        One tree below each branch         Tree builder, one net at a time
+branches
+============ ================================== ===============================
+
+The roots stand in the middle of the band (y = 121.2 um) at the mean x of
+their column's registers, which the script reads from the placed design (46.0,
+115.3, 194.0, 271.3 and 352.7 um on release 1.2's placement). The buffer in
+the band stands halfway between the outer pair buffers, so that the two long
+arms of the trunk are equal (136 um each). A gate that clocks fewer than 16
+registers of a column has them join its copy in the nearest column that has
+one, so no copy serves a handful of stray registers. The copies of a gate share
+its enable net, which the flow times and repairs as a clock-gating check like
+any other path. The ``kp_`` data gate keeps its leaf copies beside its
+registers (section 5.1), because its enable comes from ``kp_tready``. The port
+budgets count from the mean clock arrival at each interface's port registers
+(integration notes, section 5.5), so the insertion delay is not charged to
+them, and the port registers' own spread is held by sign-off's port skew
+check.
+
+Every trunk cell is an LVT ``BUFx24``, and every tree and padding cell is LVT.
+LVT buffers are about 40% faster than RVT at SS and leak 8 nW each, so a tree
+of a few thousand of them adds tens of microwatts. Trunk wires longer than 130
+um get repeaters at even spacing. The trunk nets are routed on M5 to M7, where
+M6 carries the arms along the band and M5 and M7 the rise from the pin, and the
+router keeps them off the reserved M7 tracks as it does every net. A gate copy
+is an ``ICGx2``, which drives the root buffer of its tree alone.
+
+The insertion delay at SS is budgeted below from the floorplan, as the late
+arrival with the 5% derate. The stage delays are those of the flow's timer on
+the placed design.
+
+============================ ========= ==========================================
+Segment                      Budget    Basis
+============================ ========= ==========================================
+Pin buffer and the rise      80 ps     147 um from the pin to the band buffer,
+to the band                            two stages of about 40 ps
+Arms and pair buffers        90 ps     136 um to each pair buffer, two stages
+Pair buffer to root          80 ps     35 to 39 um, the root driving 40 to 80
+                                       branch inputs
+Root padding                 10 ps     The latest root sets the others
+Gate or branch buffer        35 ps     ``ICGx2`` driving one buffer
+Tree below the branch        150 ps    Up to 450 registers over a column for a
+                                       gate copy (2,500 for the east part's
+                                       ungated buffer), 3 to 5 levels of
+                                       clusters of at most 24 sinks within 50 um
+Sum                          445 ps
+============================ ========= ==========================================
+
+The aim of 400 ps after the pin cannot be met with this floorplan. The trunk
+alone takes about 250 ps to cover the 318 um from the pin to the farthest
+root, because an LVT buffer takes about 30 ps at 0.63 V before any wire, and
+the farthest registers stand 120 um above or below the band in the macro
+channels. A trunk of inverters with 150 um between stages reached the roots at
+240 to 250 ps, no earlier.
+
+The balance aims at one mean arrival for every branch, within 5 ps at SS and
+at FF. The script times each branch's registers on the placed design with the
+flow's timer and pads the early branches at their inputs, at the end of the
+trunk. The padding cells are LVT buffers of five sizes, whose delays it
+measures once at both corners, and each branch takes the mix of at most two
+kinds that brings the worse corner nearest. The roots are padded first to the
+latest root, so that the branches pad only for their own trees. The common
+arrival is that of the latest branch without padding, which cannot come
+earlier. Two kinds of branch aim off it on purpose: the quad sums of the head
+reduction 12 ps later at SS (7 ps at FF), whose adder has less time than the
+slice sums behind them, and each SRAM clock pin 70 ps earlier at SS (40 ps at
+FF), so that it leads the earliest register behind its inputs by the 25 ps of
+section 8 with 15 ps to spare for the spread of the branch means. The SRAM
+step after the tree then checks each pin against its own earliest register,
+as section 8 describes.
+
+Once routed, the branch means spread again by about 7 ps at SS (one sigma),
+because the estimate of the placed design differs from the extracted wires
+branch by branch. A second balance on the global routes made this worse, since
+those estimates differ from the extracted wires by 11 ps (one sigma). The
+padding is therefore trimmed after detailed routing, on the extracted wires,
+before hold is repaired there. Each padding cell keeps its size and takes the
+threshold flavour (RVT slower, SLVT faster) that brings its branch nearest the
+common arrival, so no wire moves. A branch without padding cannot be trimmed,
+and such branches set the common arrival.
+
+Paths between registers of one column part at the column root, and those
+between columns at the band buffer or a pair buffer. With the roots at about
+250 ps at SS and 135 ps at FF and the registers at about 470 and 250 ps, the
+derates act on the last 220 ps at SS and the last 115 ps at FF of a path
+within a column, against about 450 ps at SS in release 1.2, where the lane
+paths part at the first level below the pin.
+
+The flow builds this structure when ``make`` is given ``CLOCK_TREE=designed``.
+Release 1.2 is built with the tree builder's own tree from the pin (``CLOCK_TREE
+= builder``, the default), and the designed tree replaces it once it meets the
+release bars (run 026).
 
 6 Floorplan
 ===========
@@ -495,8 +623,8 @@ x (um)       Rows                           Band
 77 to 153    Slice 1, 5 line-buffer and     Lanes 16 to 31
              pointwise macro 1
 153                                         ``u_seq`` and ``u_bcast``
-153 to 230   Slice 2, 5 line-buffer and     Lanes 32 to 47, ``u_cfg`` near the
-             pointwise macro 2              south edge
+153 to 230   Slice 2, 5 line-buffer and     Lanes 32 to 47, ``u_cfg`` in the
+             pointwise macro 2              north half
 230                                         64x256 macro 1 (lanes 32 to 63)
 230 to 307   Slice 3, 5 line-buffer and     Lanes 48 to 63
              pointwise macro 3
@@ -505,6 +633,13 @@ x (um)       Rows                           Band
              row                            three 256x64 macros, ``u_emit`` at
                                             the east end
 ============ ============================== ==================================
+
+``u_cfg`` stands in the north half of the band, not by the south pins. Its
+``clk`` registers drive 1,136 endpoints in ``u_wbank`` (mean y = 172.6 um on
+release 1.2's placement), the write path of the weight macros, four of which
+stand in the north row, and only its 126 ``lite_clk`` registers face the
+``cfg_`` pins, which have 610 ps of the 1,360 ps period. The placer puts its
+registers at a mean y of 142.8 um for that reason.
 
 The 64x256 macros (46.8 um tall) and the 256x64 macros (42 um tall) fit the 57
 um band. The 128 lane outputs converge on ``u_norm`` at the west end of the
@@ -649,7 +784,11 @@ leaf buffer takes its input from the latest net of the free-running tree that
 gives the 25 ps, within 60 um of the leaf (120 um where nothing nearer is
 early enough), with at most two macro leaves on one tree net. The choice is
 checked on the estimated wires, and an earlier net is tried when the wire to
-the leaf leaves less than the 25 ps.
+the leaf leaves less than the 25 ps. With the designed tree of section 5.4 the
+macros take no latency. Each macro clock pin is a branch of its own, padded
+to 40 ps ahead of the common arrival at FF, and the same check follows. It
+may then move a leaf only onto nets of the trees below the branches, because
+the trunk and the padding are held.
 
 Hold at the SRAM inputs is repaired on the extracted wires alone. The
 estimates before routing put a macro clock up to 26 ps later against its

@@ -32,6 +32,8 @@ Run   Stage reached    WNS (ps)  TNS (ps)  Hold (ps) Overflow   DRC   Area (um2)
 022   sign-off (14)    +15.5     0         +7.2      --         0     117,574    022
 023   ECO slack (15)   +15.5     0         +7.2      --         0     117,574    023
 024   sign-off (16)    +15.5     0         +7.2      --         0     117,574    024
+025   report (17)      +15.5     0         +7.2      --         --    117,574    025
+026   route, GDS (18)  +3.5      0         +6.9      --         0     117,574    026
 ===== ================ ========= ========= ========= ========== ===== ========== ========
 
 Area is the core area. WNS and TNS are setup at SS, hold is the worst at
@@ -56,5 +58,8 @@ setup is +13.6 ps. (15) Trials A to G of the rounding ECO's structure and
 repair on run 022's frozen database; the figures are trial G's, with
 sign-off's slack check only. (16) Release 1.2: ``make
 signoff`` from a clean checkout with the release bars, both databases; the
-ECO database's setup is +15.5 ps. Run 014 also holds trial layouts T1 to
-T5, listed in its record.
+ECO database's setup is +15.5 ps. (17) The clock tree by segment and the
+hold buffers by gate pair on run 024's frozen database, with sign-off's
+extraction. (18) Trials of the designed clock tree, from run 024's placed
+database; the figures are trial D7's, from the flow's own report. Run 014
+also holds trial layouts T1 to T5, listed in its record.
