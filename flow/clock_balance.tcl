@@ -8,10 +8,16 @@ set pad_masters {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_AS
 
 # Offsets of a branch's mean arrival from the common one, at SS and FF. The
 # quad sums of the head reduction come 12 ps later at SS, because their
-# adder has less time than the slice sums behind them, and each SRAM clock
-# pin 40 ps earlier at FF, so that it leads the earliest register behind its
-# inputs by the 25 ps that the hold of the macro inputs needs.
+# adder has less time than the slice sums behind them. The SRAM pins aim at
+# their own registers below, and their offset only keeps them out of the
+# common arrival and of the spread that is reported.
 set branch_offsets {quad {12.0 7.0} sram {-70.0 -40.0} none {0.0 0.0}}
+
+# An SRAM clock pin aims this far ahead of the earliest register behind the
+# macro's inputs at FF, 25 ps for the hold of its inputs (plan section 8) and
+# 5 ps for the spread of the padding. Its padding is planned at FF alone,
+# with SS following at the padding cells' own ratio.
+set ::kdh_sram_lead 30.0
 
 proc kdh_master {name} {
   set master [[ord::get_db] findMaster $name]
@@ -55,7 +61,7 @@ proc kdh_pad_steps {input pins masters} {
   set before_slow [kdh_mean_arrival $pins arrival_max_rise]
   set before_fast [kdh_mean_arrival $pins arrival_min_rise]
   set probe [insert_buffer -load_pins $input -buffer_cell [lindex $masters 0] \
-               -buffer_name clock_probe -net_name clock_probe]
+               -buffer_name clock_probe -net_name clock_probe_net]
   set probe [[ord::get_db_block] findInst [get_full_name $probe]]
   set steps {}
   foreach master $masters {
@@ -96,7 +102,7 @@ proc kdh_pad {input plan place} {
   set pads {}
   foreach master $plan {
     set pad [insert_buffer -load_pins $input -buffer_cell $master -location $place \
-               -buffer_name clock_pad -net_name clock_pad]
+               -buffer_name clock_pad -net_name clock_pad_net]
     set pad [[ord::get_db_block] findInst [get_full_name $pad]]
     $pad setDoNotTouch 1
     lappend pads $pad
@@ -141,7 +147,7 @@ proc kdh_input_pin {cell} {
 proc kdh_branches {offsets} {
   set branches {}
   foreach net [[ord::get_db_block] getNets] {
-    if {![regexp {^clock_root_(\d+)$} [$net getName] -> column]} {
+    if {![regexp {^clock_root_(\d+)_out$} [$net getName] -> column]} {
       continue
     }
     foreach iterm [$net getITerms] {
@@ -164,15 +170,54 @@ proc kdh_branches {offsets} {
         continue
       }
       set kind none
+      set sources {}
       if {[string match *u_gate_quad* [$cell getName]]} {
         set kind quad
       } elseif {[string match clock_sram_* [$cell getName]]} {
         set kind sram
+        set sources [kdh_sram_sources [lindex $pins 0]]
       }
-      lappend branches [list $cell $pins [dict get $offsets $kind] $column $pads]
+      lappend branches [list $cell $pins [dict get $offsets $kind] $column $pads $sources]
     }
   }
   return $branches
+}
+
+# Clock pins of the registers behind an SRAM's inputs
+proc kdh_sram_sources {clock_pin} {
+  set macro [file dirname $clock_pin]
+  set sources {}
+  foreach input [get_pins -of_objects [get_cells $macro] -filter "direction == input"] {
+    if {[get_full_name $input] eq $clock_pin} {
+      continue
+    }
+    foreach start [get_fanin -to $input -startpoints_only -flat] {
+      if {[string match */CLK [get_full_name $start]]} {
+        lappend sources [get_full_name $start]
+      }
+    }
+  }
+  if {[llength $sources] == 0} {
+    utl::error FLW 945 "SRAM $macro has no register behind its inputs."
+  }
+  return [lsort -unique $sources]
+}
+
+# Padding a branch needs at SS and FF: to the common arrival and its offset,
+# or for an SRAM pin to its lead on the earliest register behind the inputs
+proc kdh_need {branch targets} {
+  lassign $branch cell pins offset column pads sources
+  set fast [kdh_mean_arrival $pins arrival_min_rise]
+  if {[llength $sources] > 0} {
+    set earliest 1e9
+    foreach pin $sources {
+      set earliest [expr {min($earliest, [get_property [get_pins $pin] arrival_min_rise])}]
+    }
+    set need_fast [expr {$earliest - $::kdh_sram_lead - $fast}]
+    return [list [expr {2.0 * $need_fast}] $need_fast]
+  }
+  return [list [expr {[lindex $targets 0] + [lindex $offset 0] - [kdh_mean_arrival $pins arrival_max_rise]}] \
+               [expr {[lindex $targets 1] + [lindex $offset 1] - $fast}]]
 }
 
 # Column roots as branches of the trunk, each with the padding in front of
@@ -229,13 +274,13 @@ proc kdh_targets {branches} {
 # Pads each branch towards the targets: cells are added where a branch is
 # early, and taken out of its padding, step by step, where it is late.
 proc kdh_balance {branches targets steps share} {
-  lassign $targets target_slow target_fast
   set added 0
   set removed 0
   foreach branch $branches {
     lassign $branch cell pins offset column pads
-    set need_slow [expr {$share * ($target_slow + [lindex $offset 0] - [kdh_mean_arrival $pins arrival_max_rise])}]
-    set need_fast [expr {$share * ($target_fast + [lindex $offset 1] - [kdh_mean_arrival $pins arrival_min_rise])}]
+    lassign [kdh_need $branch $targets] need_slow need_fast
+    set need_slow [expr {$share * $need_slow}]
+    set need_fast [expr {$share * $need_fast}]
     if {$need_slow >= 0.0 || $need_fast >= 0.0} {
       incr added [llength [kdh_pad [kdh_input_pin $cell] [kdh_pad_plan $need_slow $need_fast $steps] [kdh_xy $cell]]]
       continue
@@ -270,7 +315,10 @@ proc kdh_spread {branches} {
     set low  1e9
     set high -1e9
     foreach branch $branches {
-      lassign $branch cell pins offset
+      lassign $branch cell pins offset column pads sources
+      if {[llength $sources] > 0} {
+        continue
+      }
       set mean [expr {[kdh_mean_arrival $pins $property] - [lindex $offset $index]}]
       set low  [expr {min($low, $mean)}]
       set high [expr {max($high, $mean)}]

@@ -214,6 +214,9 @@ foreach gate $gates {
 }
 puts "Clock tree: $copies gate copies"
 
+# Every new net is named apart from its driver, since sign-off's timing did
+# not annotate the extracted wires of a net that shares its instance's name.
+#
 # Ungated registers of a column hang on a buffer at its root, and the leaf
 # copies of the kp_ data gate on another, since their registers lie one gate
 # further down. Each SRAM clock pin gets a buffer of its own, so that its
@@ -238,7 +241,7 @@ dict for {key sinks} $free_by_column {
   if {$kind eq "sram"} {
     foreach iterm $sinks {
       set cell [odb::dbInst_create $block $free_master "clock_sram_$sram_index"]
-      set net  [odb::dbNet_create $block "clock_sram_$sram_index"]
+      set net  [odb::dbNet_create $block "clock_sram_${sram_index}_out"]
       [$cell findITerm Y] connect $net
       $iterm disconnect
       $iterm connect $net
@@ -248,7 +251,7 @@ dict for {key sinks} $free_by_column {
     continue
   }
   set cell [odb::dbInst_create $block $free_master "clock_${kind}_$column"]
-  set net  [odb::dbNet_create $block "clock_${kind}_$column"]
+  set net  [odb::dbNet_create $block "clock_${kind}_${column}_out"]
   [$cell findITerm Y] connect $net
   foreach iterm $sinks {
     $iterm disconnect
@@ -280,7 +283,7 @@ for {set column 0} {$column < $columns} {incr column} {
   }
   set x [expr {$sum / $count}]
   set tap [odb::dbInst_create $block $tap_master "clock_root_$column"]
-  set net [odb::dbNet_create $block "clock_root_$column"]
+  set net [odb::dbNet_create $block "clock_root_${column}_out"]
   [$tap findITerm Y] connect $net
   kdh_place $tap $x $band_y $macros
   foreach head [dict get $heads $column] {
@@ -314,7 +317,7 @@ set trunk_nets   {}
 
 proc kdh_trunk_buffer {name master x y macros} {
   set cell [odb::dbInst_create [ord::get_db_block] [kdh_master $master] $name]
-  set net  [odb::dbNet_create [ord::get_db_block] $name]
+  set net  [odb::dbNet_create [ord::get_db_block] ${name}_out]
   [$cell findITerm Y] connect $net
   kdh_place $cell $x $y $macros
   return [list $cell $net]

@@ -56,8 +56,7 @@ set targets [kdh_targets $branches]
 set swapped 0
 foreach branch $branches {
   lassign $branch cell pins offset column pads
-  set need_slow [expr {[lindex $targets 0] + [lindex $offset 0] - [kdh_mean_arrival $pins arrival_max_rise]}]
-  set need_fast [expr {[lindex $targets 1] + [lindex $offset 1] - [kdh_mean_arrival $pins arrival_min_rise]}]
+  lassign [kdh_need $branch $targets] need_slow need_fast
   foreach pad $pads {
     set master [[$pad getMaster] getName]
     if {![dict exists $flavour_steps $master]} {
