@@ -307,11 +307,11 @@ C4  A branch that routes 40   serious  Plan section 5.4: the  Run 026, trial
 C5  An SRAM branch 27 ps      serious  Plan sections 5.4 and  Run 026 (SRAM
     ahead at FF, with 5 ps             8: each macro pin is   lead of every
     of spread, leads its               a branch of its own,   macro in the
-    earliest input register            40 ps ahead at FF,     trials)
-    by 17 ps, under the 25             and the SRAM step
-    ps that section 8 needs.           checks each pin
-                                       against its own
-                                       earliest register.
+    earliest input register            padded to 30 ps ahead  trials, 27.6 to
+    by 17 ps, under the 25             of its own earliest    48.1 ps in D9)
+    ps that section 8 needs.           input register at FF,
+                                       and the SRAM step
+                                       checks each pin.
 C6  Counts and words: the     minor    Plan section 5.4       Review of the
     sinks left out the                 corrected.             section
     ``kp_`` registers,

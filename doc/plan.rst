@@ -501,13 +501,13 @@ measures once at both corners, and each branch takes the mix of at most two
 kinds that brings the worse corner nearest. The roots are padded first to the
 latest root, so that the branches pad only for their own trees. The common
 arrival is that of the latest branch without padding, which cannot come
-earlier. Two kinds of branch aim off it on purpose: the quad sums of the head
-reduction 12 ps later at SS (7 ps at FF), whose adder has less time than the
-slice sums behind them, and each SRAM clock pin 70 ps earlier at SS (40 ps at
-FF), so that it leads the earliest register behind its inputs by the 25 ps of
-section 8 with 15 ps to spare for the spread of the branch means. The SRAM
-step after the tree then checks each pin against its own earliest register,
-as section 8 describes.
+earlier. Two kinds of branch aim off it on purpose. The quad sums of the head
+reduction come 12 ps later at SS (7 ps at FF), because their adder has less
+time than the slice sums behind them. Each SRAM clock pin aims 30 ps ahead of
+the earliest register behind its macro's inputs at FF, the 25 ps of section 8
+and 5 ps for the spread of the padding, and its padding is planned at FF
+alone. The SRAM step after the tree then checks each pin against its own
+earliest register, as section 8 describes.
 
 Once routed, the branch means spread again by about 7 ps at SS (one sigma),
 because the estimate of the placed design differs from the extracted wires
@@ -786,7 +786,8 @@ early enough), with at most two macro leaves on one tree net. The choice is
 checked on the estimated wires, and an earlier net is tried when the wire to
 the leaf leaves less than the 25 ps. With the designed tree of section 5.4 the
 macros take no latency. Each macro clock pin is a branch of its own, padded
-to 40 ps ahead of the common arrival at FF, and the same check follows. It
+to 30 ps ahead of its own earliest input register at FF, and the same check
+follows. It
 may then move a leaf only onto nets of the trees below the branches, because
 the trunk and the padding are held.
 

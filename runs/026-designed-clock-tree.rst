@@ -108,10 +108,12 @@ D7    D7n without the second balance, and the  +3.5      4,627  10.8%  126,429 5
       padding trimmed on the routed wires
 D8    D7 with the requantizer result branches  +0.0      6,804  9.9%   128,580 --
       12 ps late
+D9    D7 with each SRAM pin aimed at its own   +3.6      6,127  10.5%  127,742 533.5
+      input registers, and nets named apart
 ===== ======================================== ========= ====== ====== ======= ========
 
 The latest register is from ``make report-clock`` on the flow's own
-extraction of each layout. D6's second balance padded nothing because its
+extraction of each layout, and for D9 on sign-off's. D6's second balance padded nothing because its
 probe ran before the clocks were propagated, so every padding step read 0.
 Once mended (D7g) it added 301 padding cells and took out 3, and the layout
 came out worse, because the estimate on global routes differs more from the
@@ -146,6 +148,49 @@ macro (D7), 7 stand under 25 ps (the worst 14.4 ps behind), and the SRAM
 step found no earlier net for them, because the trunk and the padding are
 held.
 
+Each SRAM pin was then given its own aim, 30 ps ahead at FF of the earliest
+register behind the macro's inputs, instead of the common offset (D9). All
+39 macros then led by 27.6 to 48.1 ps after the tree, but the layout needed
+6,127 hold cells, at +3.6 ps of setup and 10.5% SLVT cells in the flow's
+report.
+
+Sign-off's ``slack`` and ``electrical`` checks were run on D7 (``signoff run
+signoff/kdh.toml --only slack,electrical,clocks``). The ``electrical`` check
+passed. The ``slack`` check failed::
+
+    fail setup/func/SS: -0.068947 ns (at least 0), u_cfg.write_data[21]$_DFFE_PP_/QN to u_cfg.g_staging[4].staged[21]$_DFFE_PP_/D; 82 of 65614 endpoints miss, by 3.145 ns in all
+    fail hold/func/FF: -0.035593 ns (at least 0), u_cfg.answer_data[9]$_DFFE_PP_/QN to u_cfg.cfg_rdata[9]$_DFFE_PP_/D; 42 of 65610 endpoints miss, by 1.11 ns in all
+
+Both are ``lite_clk`` crossings. Its report gives the trunk buffers a load
+of 1.7 fF each, their input pins alone, where the flow's timer on the same
+extraction gives 11.4 to 38.8 fF, so sign-off clocked the core registers
+about 90 ps earlier than the flow had balanced the ``lite_clk`` chain to. The
+trunk, root and branch buffers had nets of their own instance's name. A
+Verilog netlist holds nets and instances in one name space, so the written
+netlist cannot name both, and sign-off's timing did not annotate those nets.
+Every new net of the tree script now takes a name of its own, and D9 was
+built with the names mended. The same checks then passed on D9::
+
+    PASS  electrical   13 of 13 items passed, 357 s
+    PASS  slack        36 of 36 items passed, 359 s
+
+Its figures on sign-off's timing and extraction are listed below beside
+release 1.2's (run 024). Insertion and skew are the registers' late arrivals
+at SS from ``make report-clock`` on sign-off's extraction.
+
+================================== ============== ==============
+Figure                             Release 1.2    D9
+================================== ============== ==============
+Setup at SS, func                  +15.5 ps       +6.9 ps
+Hold at FF, func and shift         +7.2 ps        +1.6 ps
+Hold at SS                         +17.7 ps       +17.5 ps
+Latest register, SS                547.6 ps       533.5 ps
+Register skew, SS                  44.8 ps        54.9 ps
+Hold buffers                       6,426          6,127
+SLVT cells                         10.84%         10.5%
+Cells, routed                      126,128        127,742
+================================== ============== ==============
+
 4 Findings
 ==========
 
@@ -158,9 +203,12 @@ farthest root is 318 um from the pin, and the registers stand up to 120 um
 above or below the band. Neither an inverter trunk (D5i) nor a wider trunk
 wire (D5w) moved the roots by more than 20 ps.
 
-The designed tree needs a third fewer hold cells than release 1.2's tree
+The designed tree can need a third fewer hold cells than release 1.2's tree
 once hold is repaired on the routed wires only (4,627 in D7 against 6,245 in
-H1), and its SLVT share is the same (10.8%). It loses setup: the flow reads
+H1), but the count moved between 4,627 and 6,804 over trials D7 to D9 whose
+branch means differed by a few picoseconds, and D9 needs 6,127. On sign-off
+(D9) it ends 14 ps earlier than release 1.2's tree, with 10 ps more skew,
+8.6 ps less setup slack and 5.6 ps less hold slack at FF. It loses setup: the flow reads
 +3.5 ps against +6.2 ps, and the worst paths are the requantizer's last stage
 (``rq_shifted`` to ``result``, whose reserve of 250 ps the margins add) and
 ``u_cfg``'s write data into the staging registers, which cross columns.
@@ -177,8 +225,9 @@ on.
 5 Not done
 ==========
 
-No designed tree has been through a whole sign-off, and none meets the
-release bars' +10 ps of setup in the flow's report. The SRAM leads of seven
+No designed tree has been through a whole sign-off, and none beats release
+1.2's tree on setup and hold, so release 1.2's tree stays the flow's default.
+Sign-off's slack check on D7 is void for the reason given in section 3. The SRAM leads of seven
 macros, the setup of the requantizer and ``u_cfg`` paths, the clock power of
 the 1,313 padding cells and 110 gate copies, and the ECO on a designed
 database are open. The quad-sum offset (12 ps) and the ``lite_clk`` chain
