@@ -173,6 +173,7 @@ built with the names mended. The same checks then passed on D9::
 
     PASS  electrical   13 of 13 items passed, 357 s
     PASS  slack        36 of 36 items passed, 359 s
+    port_skew/func/SS/clk pass 0.029218 ns (at most 0.034), u_emit.held$_SDFFE_PP0P_/CLK at 0.4457, mean 0.475; 0 of 432 port registers over
 
 Its figures on sign-off's timing and extraction are listed below beside
 release 1.2's (run 024). Insertion and skew are the registers' late arrivals
@@ -186,6 +187,8 @@ Hold at FF, func and shift         +7.2 ps        +1.6 ps
 Hold at SS                         +17.7 ps       +17.5 ps
 Latest register, SS                547.6 ps       533.5 ps
 Register skew, SS                  44.8 ps        54.9 ps
+Port skew at SS (sign-off)         15.3 ps        29.2 ps
+Clock slew at registers, TT        41.7 ps        24.6 ps
 Hold buffers                       6,426          6,127
 SLVT cells                         10.84%         10.5%
 Cells, routed                      126,128        127,742
@@ -208,7 +211,8 @@ once hold is repaired on the routed wires only (4,627 in D7 against 6,245 in
 H1), but the count moved between 4,627 and 6,804 over trials D7 to D9 whose
 branch means differed by a few picoseconds, and D9 needs 6,127. On sign-off
 (D9) it ends 14 ps earlier than release 1.2's tree, with 10 ps more skew,
-8.6 ps less setup slack and 5.6 ps less hold slack at FF. It loses setup: the flow reads
+8.6 ps less setup slack, 5.6 ps less hold slack at FF and a port skew of
+29.2 ps, over the aim of 23.2 ps. It loses setup: the flow reads
 +3.5 ps against +6.2 ps, and the worst paths are the requantizer's last stage
 (``rq_shifted`` to ``result``, whose reserve of 250 ps the margins add) and
 ``u_cfg``'s write data into the staging registers, which cross columns.
