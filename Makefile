@@ -184,7 +184,7 @@ include tools/synth32.mk
 PICTURE_DEF     ?= $(ORFS_RESULTS)/6_final.def
 PICTURE_NETLIST ?= $(ORFS_RESULTS)/6_final.v
 PICTURE_PYTHON  ?= $(or $(PYTHON_EXE),python3)
-PICTURE_FILES    = floorplan.png routed.png congestion.png
+PICTURE_FILES    = floorplan.png routed.png congestion.png clock_tree.png
 
 .PHONY: pictures
 pictures: $(addprefix $(PICTURES_DIR)/,$(PICTURE_FILES))
@@ -199,6 +199,10 @@ $(PICTURES_DIR)/routed.png: $(PICTURE_DEF) flow/picture.tcl
 	mkdir -p $(@D)
 	KDH_DEF=$(PICTURE_DEF) KDH_IMAGE=$@ KDH_ROUTES=1 KDH_RESOLUTION=0.5 \
 	  $(PICTURE) flow/picture.tcl > $(@:.png=.log) 2>&1
+
+$(PICTURES_DIR)/clock_tree.png: $(PICTURE_DEF) $(PICTURE_NETLIST) scripts/picture_clock.py scripts/picture_layout.py
+	mkdir -p $(@D)
+	$(PICTURE_PYTHON) scripts/picture_clock.py $(PICTURE_DEF) $(PICTURE_NETLIST) $@
 
 $(PICTURES_DIR)/congestion.png: $(PICTURES_DIR)/congestion.txt $(PICTURE_DEF) scripts/picture_congestion.py \
                                 scripts/picture_layout.py

@@ -194,6 +194,13 @@ SLVT cells                         10.84%         10.5%
 Cells, routed                      126,128        127,742
 ================================== ============== ==============
 
+D9's tree is drawn in ``026-clock-tree-d9.png`` (written by
+``scripts/picture_clock.py`` from D9's final DEF and netlist, ``make
+pictures``): the trunk in red from the pin up to the band and along it, the
+five column roots in orange, the gates and their copies in green around each
+root, and the trees below the branches in light blue. The script stops with
+an error on a DEF without components.
+
 4 Findings
 ==========
 
