@@ -194,6 +194,11 @@ SLVT cells                         10.84%         10.5%
 Cells, routed                      126,128        127,742
 ================================== ============== ==============
 
+A setup margin of 8 ps in the routed repair of D9 (trial D10, not kept)
+reached +8.5 ps on the repair's own parasitics but +3.7 ps in the flow's
+final report, with the same hold cells (6,129), so the setup lost to
+release 1.2's tree is not a matter of the repair's aim.
+
 D9's tree is drawn in ``026-clock-tree-d9.png`` (written by
 ``scripts/picture_clock.py`` from D9's final DEF and netlist, ``make
 pictures``): the trunk in red from the pin up to the band and along it, the
