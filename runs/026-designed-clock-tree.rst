@@ -189,6 +189,8 @@ Latest register, SS                547.6 ps       533.5 ps
 Register skew, SS                  44.8 ps        54.9 ps
 Port skew at SS (sign-off)         15.3 ps        29.2 ps
 Clock slew at registers, TT        41.7 ps        24.6 ps
+Power at TT, workload (sign-off)   279.1 mW       284.8 mW
+Clock power at TT (sign-off)       15.2 mW        21.3 mW
 Hold buffers                       6,426          6,127
 SLVT cells                         10.84%         10.5%
 Cells, routed                      126,128        127,742
@@ -224,7 +226,9 @@ H1), but the count moved between 4,627 and 6,804 over trials D7 to D9 whose
 branch means differed by a few picoseconds, and D9 needs 6,127. On sign-off
 (D9) it ends 14 ps earlier than release 1.2's tree, with 10 ps more skew,
 8.6 ps less setup slack, 5.6 ps less hold slack at FF and a port skew of
-29.2 ps, over the aim of 23.2 ps. It loses setup: the flow reads
+29.2 ps, over the aim of 23.2 ps. Its clock takes 21.3 mW at TT against
+15.2 mW (``signoff run ... --only power``), from the 1,276 padding cells,
+the 110 gate copies and the sharper LVT edges. It loses setup: the flow reads
 +3.5 ps against +6.2 ps, and the worst paths are the requantizer's last stage
 (``rq_shifted`` to ``result``, whose reserve of 250 ps the margins add) and
 ``u_cfg``'s write data into the staging registers, which cross columns.
@@ -243,10 +247,9 @@ on.
 
 No designed tree has been through a whole sign-off, and none beats release
 1.2's tree on setup and hold, so release 1.2's tree stays the flow's default.
-Sign-off's slack check on D7 is void for the reason given in section 3. The SRAM leads of seven
-macros, the setup of the requantizer and ``u_cfg`` paths, the clock power of
-the 1,313 padding cells and 110 gate copies, and the ECO on a designed
-database are open. The quad-sum offset (12 ps) and the ``lite_clk`` chain
+Sign-off's slack check on D7 is void for the reason given in section 3. The setup of the lane and requantizer
+paths, the port skew, the clock power of the padding cells and gate copies,
+and the ECO on a designed database are open. The quad-sum offset (12 ps) and the ``lite_clk`` chain
 were not derived again; the chain was planned and trimmed by the flow's own
 steps in each trial (14 buffers in D7). ``u_cfg`` stays in the band: its
 registers drive 1,136 endpoints in ``u_wbank`` (mean y = 172.6 um, near the
