@@ -110,6 +110,9 @@ D8    D7 with the requantizer result branches  +0.0      6,804  9.9%   128,580 -
       12 ps late
 D9    D7 with each SRAM pin aimed at its own   +3.6      6,127  10.5%  127,742 533.5
       input registers, and nets named apart
+D11   D9 with every gate kept whole at the     +2.4      9,752  10.9%  131,653 625.3
+      root of the column that holds most of
+      its registers (no copies)
 ===== ======================================== ========= ====== ====== ======= ========
 
 The latest register is from ``make report-clock`` on the flow's own
@@ -201,6 +204,11 @@ reached +8.5 ps on the repair's own parasitics but +3.7 ps in the flow's
 final report, with the same hold cells (6,129), so the setup lost to
 release 1.2's tree is not a matter of the repair's aim.
 
+D11 is the third structure, the trunk with every gate moved whole to a
+root, as ``copy_least`` set to 100,000 in ``flow/clock_tree.tcl``. Its
+latest branch came out at 561.2 ps at SS before padding, because a gate's
+tree then spans several columns, and the layout needed 9,752 hold cells.
+
 D9's tree is drawn in ``026-clock-tree-d9.png`` (written by
 ``scripts/picture_clock.py`` from D9's final DEF and netlist, ``make
 pictures``): the trunk in red from the pin up to the band and along it, the
@@ -247,6 +255,9 @@ on.
 
 No designed tree has been through a whole sign-off, and none beats release
 1.2's tree on setup and hold, so release 1.2's tree stays the flow's default.
+Three structures were tried: gate copies at five column roots (D1 to D10),
+copies at ten roots by column and half (D4r), and whole gates at the column
+roots (D11).
 Sign-off's slack check on D7 is void for the reason given in section 3. The setup of the lane and requantizer
 paths, the port skew, the clock power of the padding cells and gate copies,
 and the ECO on a designed database are open. The quad-sum offset (12 ps) and the ``lite_clk`` chain
