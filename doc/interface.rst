@@ -329,12 +329,16 @@ Reset          Minimum low time                 Reason
 6.2 Core reset alone
 --------------------
 
-While the core domain is in reset, ``feat_tready`` and ``kp_tvalid`` are low,
-and every register access is answered SLVERR. An access that a core reset
-cuts ends with SLVERR. The reset returns every register to its reset value
-and ``FRAME_COUNT`` to 0, ends the frame in progress and drops every record
-not yet sent, including one partly sent. The weight memories keep their
-contents. A weight write cut by the reset leaves the line it was storing
+The core domain is in reset from the second ``clk`` edge after ``rst_n`` falls
+(the third when the fall comes too close to the first edge to be taken there).
+``feat_tready`` and ``kp_tvalid`` are low from that edge until the reset ends,
+so no beat or record is transferred from the next edge on. A beat accepted at
+an earlier edge is lost with the frame that the reset ends. While the core
+domain is in reset, every register access is answered SLVERR. An access that a
+core reset cuts ends with SLVERR. The reset returns every register to its
+reset value and ``FRAME_COUNT`` to 0, ends the frame in progress and drops
+every record not yet sent, including one partly sent. The weight memories keep
+their contents. A weight write cut by the reset leaves the line it was storing
 undefined and every other line unchanged.
 
 After the reset the head waits for a frame start (3.2): it accepts and
@@ -343,11 +347,14 @@ discards beats until one with ``feat_tuser[0]`` set.
 6.3 Register-port reset alone
 -----------------------------
 
-While the register port is in reset, ``cfg_awready``, ``cfg_wready``,
-``cfg_arready``, ``cfg_bvalid``, ``cfg_rvalid`` and ``cfg_irq`` are low. An
-access in progress is dropped: the master is in reset as well and expects no
-response. The core domain, its registers included, is not disturbed, and the
-frame in progress completes.
+The register port is in reset from the second ``lite_clk`` edge after
+``lite_rst_n`` falls (the third when the fall comes too close to the first
+edge). ``cfg_awready``, ``cfg_wready``, ``cfg_arready``, ``cfg_bvalid``,
+``cfg_rvalid`` and ``cfg_irq`` are low from that edge until the reset ends, so
+no transfer takes place from the next edge on. An access in progress is
+dropped: the master is in reset as well and expects no response. The core
+domain, its registers included, is not disturbed, and the frame in progress
+completes.
 
 6.4 After a reset
 -----------------

@@ -363,15 +363,25 @@ lite_rst_n   lite_clk   u_rst_lite     ``lite_rst``
 
 The minimum lengths, and what a reset of one domain alone does, are given in
 the interface specification, section 6. The path from each reset port to its
-synchronizer is constrained to one core period (0.68 ns). A clock gate over
-registers with a synchronous reset opens while its domain is in reset, so
-that the reset reaches them. A gate over registers without a reset stays
-closed in reset, and its enable is either its plain enable or a register
-next to the gate that equals it cycle for cycle; no gate over registers with
-a reset takes a registered enable. Both ends of each handshake between the domains are cleared while
-either domain is in reset. Each domain reads the other's synchronized reset
-directly, which is safe because the clocks are synchronous, and a request is
-taken only when both domains are out of reset.
+synchronizer is constrained to one core period (0.68 ns). The port handshake
+outputs (``feat_tready``, ``kp_tvalid``, the register port's readies and
+valids, and ``cfg_irq``) are also cleared from the synchronizer's second stage
+(``core_rst_early``, ``lite_rst_early``). That stage samples on the falling
+edge, so the outputs are low from the rising edge at which the domain enters
+reset, and no port accepts a transfer in the first cycle of a reset. The
+domain's own reset is the second stage retimed by a rising-edge flip-flop, so
+it asserts and releases at the same edges as before, and the outputs rise no
+earlier. The first stage has half a cycle (340 ps on ``clk``) to resolve. The
+two falling-edge stages are the design's only falling-edge flip-flops and stay
+out of the scan chains. A clock gate over registers with a synchronous reset
+opens while its domain is in reset, so that the reset reaches them. A gate
+over registers without a reset stays closed in reset, and its enable is either
+its plain enable or a register next to the gate that equals it cycle for
+cycle; no gate over registers with a reset takes a registered enable. Both
+ends of each handshake between the domains are cleared while either domain is
+in reset. Each domain reads the other's synchronized reset directly, which is
+safe because the clocks are synchronous, and a request is taken only when both
+domains are out of reset.
 
 5.3 Modes and scan
 ------------------
@@ -392,7 +402,8 @@ tree in snake order and takes every register of a leaf in one run, so that
 only the steps between leaves need hold margin. The registers on ``lite_clk``
 form chain 15 alone, because in shift mode the SoC drives ``lite_clk`` from
 the test clock with its divider bypassed. Chains 0 to 14 hold the core
-registers, balanced in length. ``scan_en`` opens all clock gates.
+registers, balanced in length. Every register is on a chain but the two
+falling-edge synchronizer stages (5.2). ``scan_en`` opens all clock gates.
 ``scan_mode`` bypasses the reset synchronizers and disables the SRAMs, and a
 functional reset must follow a scan test. The scan ports stand in the RTL with
 their outputs tied low until stitching. The scan shift simulation checks each

@@ -2,12 +2,16 @@
 # scan_swap.tcl    Swap flip-flops for scan flip-flops
 # ==============================================================================
 
-# Each DFFHQN (DFFLQN) becomes the SDFH (SDFL) of the same drive and
-# threshold, under the same name, with SE on scan_en. The scan flops of the
-# kit have only QN and store what a DFFHQN stores, so D, CLK and QN move
-# over unchanged and every chain inverts once a stage. SI stays open until
-# the chains are stitched after global placement. Flops with an
-# asynchronous set or reset have no scan twin and stay as they are.
+# Each DFFHQN becomes the SDFH of the same drive and threshold, under the
+# same name, with SE on scan_en. The scan flops of the kit have only QN and
+# store what a DFFHQN stores, so D, CLK and QN move over unchanged and every
+# chain inverts once a stage. SI stays open until the chains are stitched
+# after global placement. Flops with an asynchronous set or reset have no
+# scan twin and stay as they are.
+#
+# Falling-edge flops (DFFLQN) stay out of the chains, since one inside a
+# rising-edge chain copies its neighbour instead of shifting. The only ones
+# are the second stages of the reset synchronizers.
 
 set block   [ord::get_db_block]
 set db      [ord::get_db]
@@ -17,7 +21,7 @@ set swapped 0
 set kept    {}
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
-  if {![regexp {^DFF([HL])QNx(\d)_ASAP7_75t_(\w+)$} $master_name -> edge drive vt]} {
+  if {![regexp {^DFF(H)QNx(\d)_ASAP7_75t_(\w+)$} $master_name -> edge drive vt]} {
     if {[string match DFF* $master_name]} {
       lappend kept $master_name
     }

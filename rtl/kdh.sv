@@ -63,25 +63,35 @@ module kdh #(
 
   logic core_rst_n;
   logic lite_rst_n_sync;
+  logic core_rst_early_n;
+  logic lite_rst_early_n;
   logic core_rst;
   logic lite_rst;
+  logic core_rst_early;
+  logic lite_rst_early;
 
   kdh_sync u_rst_core (
     .clk       (clk),
     .scan_mode (scan_mode),
     .d         (rst_n),
-    .q         (core_rst_n)
+    .q         (core_rst_n),
+    .q_early   (core_rst_early_n)
   );
 
   kdh_sync u_rst_lite (
     .clk       (lite_clk),
     .scan_mode (scan_mode),
     .d         (lite_rst_n),
-    .q         (lite_rst_n_sync)
+    .q         (lite_rst_n_sync),
+    .q_early   (lite_rst_early_n)
   );
 
   assign core_rst = ~core_rst_n;
   assign lite_rst = ~lite_rst_n_sync;
+
+  // Half a cycle ahead of the domain's reset, for the port handshake outputs
+  assign core_rst_early = ~core_rst_early_n;
+  assign lite_rst_early = ~lite_rst_early_n;
 
   // ===========================================================================
   // Interconnect
@@ -215,6 +225,7 @@ module kdh #(
     .lite_clk       (lite_clk),
     .core_rst       (core_rst),
     .lite_rst       (lite_rst),
+    .lite_rst_early (lite_rst_early),
     .scan_en        (scan_en),
     .scan_mode      (scan_mode),
     .cfg_awaddr     (cfg_awaddr),
@@ -259,6 +270,7 @@ module kdh #(
   ) u_linebuf (
     .clk              (clk),
     .core_rst         (core_rst),
+    .core_rst_early   (core_rst_early),
     .scan_en          (scan_en),
     .scan_mode        (scan_mode),
     .feat_tdata       (feat_tdata),
@@ -502,6 +514,7 @@ module kdh #(
   kdh_emit u_emit (
     .clk              (clk),
     .core_rst         (core_rst),
+    .core_rst_early   (core_rst_early),
     .scan_en          (scan_en),
     .scan_mode        (scan_mode),
     .rec_valid        (rec_valid),

@@ -7,6 +7,7 @@ module kdh_cfg (
   input  logic         lite_clk,
   input  logic         core_rst,
   input  logic         lite_rst,
+  input  logic         lite_rst_early,
   input  logic         scan_en,
   input  logic         scan_mode,
 
@@ -133,28 +134,13 @@ module kdh_cfg (
       read_address_held  <= 1'b0;
       request            <= 1'b0;
       request_write      <= 1'b0;
-      cfg_awready        <= 1'b0;
-      cfg_wready         <= 1'b0;
-      cfg_arready        <= 1'b0;
-      cfg_bvalid         <= 1'b0;
       cfg_bresp          <= OKAY;
-      cfg_rvalid         <= 1'b0;
       cfg_rresp          <= OKAY;
-      cfg_irq            <= 1'b0;
     end else begin
       write_address_held <= write_address_next;
       write_data_held    <= write_data_next;
       read_address_held  <= read_address_next;
       request            <= request_next;
-      cfg_bvalid         <= bvalid_next;
-      cfg_rvalid         <= rvalid_next;
-
-      // A ready rises once its valid is seen, so two accesses are never
-      // taken in one cycle. A write seen with a read goes first.
-      cfg_awready <= open_next && !read_address_next && !write_address_next && cfg_awvalid;
-      cfg_wready  <= open_next && !read_address_next && !write_data_next && cfg_wvalid;
-      cfg_arready <= open_next && !read_address_next && !write_address_next && !write_data_next
-                  && cfg_arvalid && !cfg_awvalid && !cfg_wvalid;
 
       if (issue_write || issue_read)
         request_write <= issue_write;
@@ -163,8 +149,30 @@ module kdh_cfg (
         cfg_bresp <= core_rst ? SLVERR : answer_response;
       if (reply_read)
         cfg_rresp <= core_rst ? SLVERR : answer_response;
+    end
+  end
 
-      cfg_irq <= frame_done && irq_enable;
+  // Port handshake outputs
+  always_ff @(posedge lite_clk) begin
+    if (lite_rst || lite_rst_early) begin
+      cfg_awready <= 1'b0;
+      cfg_wready  <= 1'b0;
+      cfg_arready <= 1'b0;
+      cfg_bvalid  <= 1'b0;
+      cfg_rvalid  <= 1'b0;
+      cfg_irq     <= 1'b0;
+    end else begin
+      cfg_bvalid  <= bvalid_next;
+      cfg_rvalid  <= rvalid_next;
+
+      // A ready rises once its valid is seen, so two accesses are never
+      // taken in one cycle. A write seen with a read goes first.
+      cfg_awready <= open_next && !read_address_next && !write_address_next && cfg_awvalid;
+      cfg_wready  <= open_next && !read_address_next && !write_data_next && cfg_wvalid;
+      cfg_arready <= open_next && !read_address_next && !write_address_next && !write_data_next
+                  && cfg_arvalid && !cfg_awvalid && !cfg_wvalid;
+
+      cfg_irq     <= frame_done && irq_enable;
     end
   end
 

@@ -5,6 +5,7 @@
 module kdh_emit (
   input  logic          clk,
   input  logic          core_rst,
+  input  logic          core_rst_early,
   input  logic          scan_en,
   input  logic          scan_mode,
 
@@ -170,16 +171,21 @@ module kdh_emit (
     kp_tdata <= (beat == 3'd0) ? header : desc_rdata;
 
   always_ff @(posedge clk) begin
-    if (core_rst) begin
+    if (core_rst || core_rst_early)
       kp_tvalid <= 1'b0;
-      kp_tlast  <= 1'b0;
-      kp_tuser  <= '0;
-    end else if (load) begin
+    else if (load)
       kp_tvalid <= 1'b1;
-      kp_tlast  <= held_eof || beat == 3'd4;
-      kp_tuser  <= (beat == 3'd0) ? {1'b1, held_eof} : 2'b00;
-    end else if (kp_tready) begin
+    else if (kp_tready)
       kp_tvalid <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      kp_tlast <= 1'b0;
+      kp_tuser <= '0;
+    end else if (load) begin
+      kp_tlast <= held_eof || beat == 3'd4;
+      kp_tuser <= (beat == 3'd0) ? {1'b1, held_eof} : 2'b00;
     end
   end
 

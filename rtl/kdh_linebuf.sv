@@ -7,6 +7,7 @@ module kdh_linebuf #(
 ) (
   input  logic                                clk,
   input  logic                                core_rst,
+  input  logic                                core_rst_early,
   input  logic                                scan_en,
   input  logic                                scan_mode,
 
@@ -284,12 +285,17 @@ module kdh_linebuf #(
   assign start_accepted = accept && feat_tuser[0];
 
   always_ff @(posedge clk) begin
+    if (core_rst || core_rst_early)
+      feat_tready <= 1'b0;
+    else
+      feat_tready <= !accept && room_next && (!waiting_next || start_allowed);
+  end
+
+  always_ff @(posedge clk) begin
     if (core_rst) begin
-      feat_tready   <= 1'b0;
       front_idle    <= 1'b0;
       front_waiting <= 1'b1;
     end else begin
-      feat_tready   <= !accept && room_next && (!waiting_next || start_allowed);
       front_idle    <= !start_accepted && waiting_next && count_next == 2'd0 && seq_idle;
       front_waiting <= !start_accepted && waiting_next;
     end

@@ -6,16 +6,27 @@ module kdh_sync (
   input  logic clk,
   input  logic scan_mode,
   input  logic d,
-  output logic q
+  output logic q,
+  output logic q_early
 );
 
+  // The second stage samples on the falling edge, so the port handshake
+  // outputs (q_early) fall at the rising edge at which the domain enters
+  // reset. The domain's reset is that stage retimed to the rising edge.
   logic stage1;
   logic stage2;
+  logic aligned;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk)
     stage1 <= d;
+
+  always_ff @(negedge clk)
     stage2 <= stage1;
-  end
+
+  always_ff @(posedge clk)
+    aligned <= stage2;
+
+  assign q_early = stage2;
 
   // Scan drives the reset straight from the port. The bypass is built from
   // kit cells that synthesis and layout keep as they are: merged into the
@@ -31,7 +42,7 @@ module kdh_sync (
   AO22x1_ASAP7_75t_R u_bypass (
     .A1 (d),
     .A2 (scan_mode),
-    .B1 (stage2),
+    .B1 (aligned),
     .B2 (scan_mode_n),
     .Y  (q)
   );
