@@ -158,9 +158,17 @@ state of another frame.
 
 With 64 lanes the head takes one position in at most 292 cycles of ``clk``
 in steady state when ``kp_tready`` is high, within the required 300 cycles.
-The bench measures the figure ``cycles_per_position`` as the mean number of
-cycles between accepted first beats of positions over at least two rows of
-320 positions.
+With 32 lanes the bound is 572 cycles, and rows of 320 positions measure
+570.89 (run 028). The bench measures the figure ``cycles_per_position`` as
+the mean number of cycles between accepted first beats of positions over at
+least two rows of 320 positions.
+
+A continuous stream takes 111 cycles a frame more at 64 lanes and 103 at 32
+lanes, because a centre starts only when the record queue has room for five
+records and the last centre of a frame keeps five reserved until it is
+decided. A stream of 4 x 4 frames, the smallest, measures 296.94 cycles a
+position at 64 lanes and 578.44 at 32 lanes (run 028), so at 64 lanes the
+required 300 cycles are met at every frame size.
 
 9 Pointwise rounding of the ECO database
 ========================================

@@ -180,7 +180,10 @@ waiting for another position, at the end of a frame as well.
 At 292 cycles the 76,800 centres of a frame take 22.4 million cycles, or 15.3
 ms at 1.47 GHz, which is 65 frames/s. The required 300 cycles give 63.8
 frames/s. In a continuous stream the padding row of a frame is computed while
-the first row of the next frame enters, and adds no time. The schedule runs
+the first row of the next frame enters, but a frame still costs 111 cycles
+beyond the schedule. Its first centre waits for room for five records in the
+record queue, which the last centre of the frame before keeps reserved until
+it is decided, about 400 cycles after its start (run 028). The schedule runs
 290 cycles a position, and the 2 cycles of margin are not used, since a pass
 change costs no cycle. The bench figure is the input rate from the first
 position of row 1 to the last input position of the frame. The three-slot
