@@ -135,7 +135,9 @@ carries channels ``32k`` to ``32k+31``, channel ``c`` in bits
 ``[8(c mod 32)+7 : 8(c mod 32)]``.
 
 The first beat of a frame has ``feat_tuser[0]`` set, and ``feat_tuser[1]``
-on that beat gives the frame's camera. ``feat_tuser`` on other beats and
+on that beat gives the frame's camera. ``feat_tuser[0]`` must be low on every
+beat but the first of a frame, because after a core reset the head starts a
+frame at any beat with it set. ``feat_tuser[1]`` on other beats and
 ``feat_tlast`` on every beat are ignored.
 
 3.2 Frame start
@@ -162,7 +164,7 @@ change meanwhile.
 Within a frame the head takes a beat whenever it has room for it, but never
 in two consecutive cycles: ``feat_tready`` is low in the cycle after every
 accepted beat, because the stream is registered at the boundary. A position
-therefore takes at least eight cycles to enter, against 288 for its
+therefore takes at least eight cycles to enter, against 290 for its
 schedule.
 
 The head also stops taking input (``feat_tready`` low) when the record stream
@@ -181,7 +183,8 @@ holds up no start while at most three wait in addition to the one on the bus,
 end-of-frame records included. A fourth can hold up every further start.
 Until a centre is held up, the head takes the input of every centre before
 it. Centre (x, y) needs the positions up to (x+1, y+1), or up to (W-1, y+1)
-for x = W-1.
+for x = W-1. While the head waits for a frame start, waiting records hold up
+a beat as they would hold up the first position of the next frame.
 
 4 Keypoint records
 ==================
@@ -290,7 +293,8 @@ staging line; the write to the last word of the line (offset 60) stores the
 whole staging line into the memory. Software therefore writes the 16 words of
 a line in any order, the word at offset 60 last. Words of the staging line
 that were not written since the last store keep the values of the last write
-carried out to that word offset.
+carried out to that word offset. The staging line keeps its words through a
+core reset, except a word whose write the reset cuts, which is undefined.
 
 A write to a weight memory is carried out only while the head is idle, and
 is then answered OKAY. At any other time it is answered SLVERR and changes
@@ -357,7 +361,9 @@ rises. It is answered as in section 5 if the core domain is out of reset
 when the access is taken, and with SLVERR otherwise; it never waits for the
 core reset to end.
 A beat may be offered in the first ``clk`` cycle after ``rst_n`` rises; it is
-accepted once ``feat_tready`` rises.
+accepted once ``feat_tready`` rises. The head takes the next frame at the
+reset size of 320 x 240, so a source of frames of any other size must be held
+until ``FRAME_SIZE`` is written.
 
 7 Outcomes of meeting requests
 ==============================
