@@ -101,7 +101,10 @@ Port                 Dir   Description
 
 The slave handles one access at a time. A write needs both its address and
 its data; the two may arrive in either order or together. When a write and a
-read are both pending, the write is served first. ``cfg_bvalid`` or
+read are both pending, the write is served first if its address or data has
+been taken, or if either of its valids was high at the ``lite_clk`` edge
+before the one at which the read address would be taken. Otherwise the read
+goes first, because ``cfg_arready`` is registered. ``cfg_bvalid`` or
 ``cfg_rvalid`` stays high until the master takes the response, and no new
 access is accepted before then. Address bits 1 and 0 are ignored, so an
 access always reaches the whole 32-bit word at the address with those bits
@@ -233,7 +236,8 @@ completed by a beat with ``kp_tlast`` before the next header beat.
 ---------------
 
 The address map is listed below. Addresses are byte addresses of 32-bit
-words. Every access outside these ranges ends with SLVERR.
+words. Every access outside these ranges ends with SLVERR. A read answered
+SLVERR returns data 0.
 
 ================= ================================================ ==========
 Range             Contents                                         Access
@@ -279,10 +283,11 @@ The head is idle (``STATUS.IDLE`` = 1) when it is waiting for a frame start,
 every accepted position has been processed and every record, end-of-frame
 records included, has been sent.
 
-``IRQ_STATUS.FRAME_DONE`` is set in the cycle in which an end-of-frame record
-is accepted on ``kp_``. A write of 1 clears it; if an end-of-frame record is
-accepted in the same cycle, the bit stays set. ``cfg_irq`` is
-``FRAME_DONE`` and ``IRQ_EN``, registered on ``lite_clk``.
+``IRQ_STATUS.FRAME_DONE`` is set, and ``FRAME_COUNT`` counts, at the ``clk``
+edge after the one at which an end-of-frame record is accepted on ``kp_``. A
+write of 1 clears it; if an end-of-frame record is accepted in the same
+cycle, the bit stays set. ``cfg_irq`` is ``FRAME_DONE`` and ``IRQ_EN``,
+registered on ``lite_clk``.
 
 5.3 Weight memories
 -------------------
@@ -303,7 +308,7 @@ never take effect in the same cycle: a write taken while the head is idle
 completes before the next frame starts. ``CTRL.PAUSE`` lets software bring a
 continuous stream to idle between frames.
 
-Reads of a weight memory are answered SLVERR with data 0.
+Reads of a weight memory are answered SLVERR.
 
 The memories are not cleared by any reset. Their contents after power-up are
 undefined.
@@ -349,9 +354,10 @@ discards beats until one with ``feat_tuser[0]`` set.
 
 While the register port is in reset, ``cfg_awready``, ``cfg_wready``,
 ``cfg_arready``, ``cfg_bvalid``, ``cfg_rvalid`` and ``cfg_irq`` are low. An
-access in progress is dropped: the master is in reset as well and expects no
-response. The core domain, its registers included, is not disturbed, and the
-frame in progress completes.
+access in progress is not answered, because the master is in reset as well
+and expects no response. A write whose address and data were taken may be
+carried out or not. The core domain, its registers included, is not
+disturbed, and the frame in progress completes.
 
 6.4 After a reset
 -----------------
@@ -386,7 +392,11 @@ PAUSE set during a frame                     The frame completes; the next
                                              frame start is not accepted
 FRAME_DONE cleared as an end-of-frame record The bit stays set
 is accepted
-Write and read pending together              The write is served first
+Write and read pending together              The write is served first if
+                                             either of its valids was high
+                                             at the ``lite_clk`` edge before
+                                             the read address would be taken
+                                             (2.4)
 ``kp_tready`` held low                       Input stops before any record
                                              would be lost
 ============================================ =================================
