@@ -128,7 +128,23 @@ come 397 and 398 cycles later. Centre (0, 0) of the next frame starts at
 and none held, so no other start waited. The 300 cycles are met at every
 frame size, so the design stays as it is and only the documents change.
 
-4 Not covered
+4 Frame-done timing
+===================
+
+A third copy of the bench prints ``u_cfg``'s ``frame_done`` and
+``frame_count`` at every edge that accepts an end-of-frame record and at
+every edge with ``eof_sent`` high (``./run.sh irq irq``, on the 64-lane
+stream). Values are printed as they stood before each edge::
+
+   IRQPROBE 51276 eof accepted, frame_done 0 count 0
+   IRQPROBE 51277 edge after, frame_done 0 count 0
+   IRQPROBE 56027 eof accepted, frame_done 1 count 1
+
+The record of frame 0 is accepted at edge 51276, and ``eof_sent``, which
+loads both registers, is high at edge 51277, the next one. Neither had
+changed at 51276.
+
+5 Not covered
 =============
 
 The runs are RTL simulations with ``kp_tready`` always high, of the frozen
