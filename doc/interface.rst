@@ -101,7 +101,10 @@ Port                 Dir   Description
 
 The slave handles one access at a time. A write needs both its address and
 its data; the two may arrive in either order or together. When a write and a
-read are both pending, the write is served first. ``cfg_bvalid`` or
+read are both pending, the write is served first if its address or data has
+been taken, or if either of its valids was high at the ``lite_clk`` edge
+before the one at which the read address would be taken. Otherwise the read
+goes first, because ``cfg_arready`` is registered. ``cfg_bvalid`` or
 ``cfg_rvalid`` stays high until the master takes the response, and no new
 access is accepted before then. Address bits 1 and 0 are ignored, so an
 access always reaches the whole 32-bit word at the address with those bits
@@ -135,7 +138,9 @@ carries channels ``32k`` to ``32k+31``, channel ``c`` in bits
 ``[8(c mod 32)+7 : 8(c mod 32)]``.
 
 The first beat of a frame has ``feat_tuser[0]`` set, and ``feat_tuser[1]``
-on that beat gives the frame's camera. ``feat_tuser`` on other beats and
+on that beat gives the frame's camera. ``feat_tuser[0]`` must be low on every
+beat but the first of a frame, because after a core reset the head starts a
+frame at any beat with it set. ``feat_tuser[1]`` on other beats and
 ``feat_tlast`` on every beat are ignored.
 
 3.2 Frame start
@@ -162,7 +167,7 @@ change meanwhile.
 Within a frame the head takes a beat whenever it has room for it, but never
 in two consecutive cycles: ``feat_tready`` is low in the cycle after every
 accepted beat, because the stream is registered at the boundary. A position
-therefore takes at least eight cycles to enter, against 288 for its
+therefore takes at least eight cycles to enter, against 290 for its
 schedule.
 
 The head also stops taking input (``feat_tready`` low) when the record stream
@@ -181,7 +186,8 @@ holds up no start while at most three wait in addition to the one on the bus,
 end-of-frame records included. A fourth can hold up every further start.
 Until a centre is held up, the head takes the input of every centre before
 it. Centre (x, y) needs the positions up to (x+1, y+1), or up to (W-1, y+1)
-for x = W-1.
+for x = W-1. While the head waits for a frame start, waiting records hold up
+a beat as they would hold up the first position of the next frame.
 
 4 Keypoint records
 ==================
@@ -230,7 +236,8 @@ completed by a beat with ``kp_tlast`` before the next header beat.
 ---------------
 
 The address map is listed below. Addresses are byte addresses of 32-bit
-words. Every access outside these ranges ends with SLVERR.
+words. Every access outside these ranges ends with SLVERR. A read answered
+SLVERR returns data 0.
 
 ================= ================================================ ==========
 Range             Contents                                         Access
@@ -276,10 +283,11 @@ The head is idle (``STATUS.IDLE`` = 1) when it is waiting for a frame start,
 every accepted position has been processed and every record, end-of-frame
 records included, has been sent.
 
-``IRQ_STATUS.FRAME_DONE`` is set in the cycle in which an end-of-frame record
-is accepted on ``kp_``. A write of 1 clears it; if an end-of-frame record is
-accepted in the same cycle, the bit stays set. ``cfg_irq`` is
-``FRAME_DONE`` and ``IRQ_EN``, registered on ``lite_clk``.
+``IRQ_STATUS.FRAME_DONE`` is set, and ``FRAME_COUNT`` counts, at the ``clk``
+edge after the one at which an end-of-frame record is accepted on ``kp_``. A
+write of 1 clears it; if an end-of-frame record is accepted in the same
+cycle, the bit stays set. ``cfg_irq`` is ``FRAME_DONE`` and ``IRQ_EN``,
+registered on ``lite_clk``.
 
 5.3 Weight memories
 -------------------
@@ -290,7 +298,8 @@ staging line; the write to the last word of the line (offset 60) stores the
 whole staging line into the memory. Software therefore writes the 16 words of
 a line in any order, the word at offset 60 last. Words of the staging line
 that were not written since the last store keep the values of the last write
-carried out to that word offset.
+carried out to that word offset. The staging line keeps its words through a
+core reset, except a word whose write the reset cuts, which is undefined.
 
 A write to a weight memory is carried out only while the head is idle, and
 is then answered OKAY. At any other time it is answered SLVERR and changes
@@ -299,7 +308,7 @@ never take effect in the same cycle: a write taken while the head is idle
 completes before the next frame starts. ``CTRL.PAUSE`` lets software bring a
 continuous stream to idle between frames.
 
-Reads of a weight memory are answered SLVERR with data 0.
+Reads of a weight memory are answered SLVERR.
 
 The memories are not cleared by any reset. Their contents after power-up are
 undefined.
@@ -351,8 +360,9 @@ The register port is in reset from the second ``lite_clk`` edge after
 ``lite_rst_n`` falls (the third when the fall comes too close to the first
 edge). ``cfg_awready``, ``cfg_wready``, ``cfg_arready``, ``cfg_bvalid``,
 ``cfg_rvalid`` and ``cfg_irq`` are low from that edge until the reset ends, so
-no transfer takes place from the next edge on. An access in progress is
-dropped: the master is in reset as well and expects no response. The core
+no transfer takes place from the next edge on. An access in progress is not
+answered, because the master is in reset as well and expects no response. A
+write whose address and data were taken may be carried out or not. The core
 domain, its registers included, is not disturbed, and the frame in progress
 completes.
 
@@ -364,7 +374,9 @@ rises. It is answered as in section 5 if the core domain is out of reset
 when the access is taken, and with SLVERR otherwise; it never waits for the
 core reset to end.
 A beat may be offered in the first ``clk`` cycle after ``rst_n`` rises; it is
-accepted once ``feat_tready`` rises.
+accepted once ``feat_tready`` rises. The head takes the next frame at the
+reset size of 320 x 240, so a source of frames of any other size must be held
+until ``FRAME_SIZE`` is written.
 
 7 Outcomes of meeting requests
 ==============================
@@ -387,7 +399,11 @@ PAUSE set during a frame                     The frame completes; the next
                                              frame start is not accepted
 FRAME_DONE cleared as an end-of-frame record The bit stays set
 is accepted
-Write and read pending together              The write is served first
+Write and read pending together              The write is served first if
+                                             either of its valids was high
+                                             at the ``lite_clk`` edge before
+                                             the read address would be taken
+                                             (2.4)
 ``kp_tready`` held low                       Input stops before any record
                                              would be lost
 ============================================ =================================
