@@ -153,11 +153,11 @@ def failing_items(output):
     """Items a check script reports as FAIL, or its summary if it has none."""
     items = re.findall(r"^FAIL\s+(\w+)\s", output, re.MULTILINE)
     if items:
-        return items, True
-    summary = re.findall(r"^FAIL:\s*(.*)$", output, re.MULTILINE)
-    return summary or ["no FAIL line"], False
+        return items
+    return re.findall(r"^FAIL:\s*(.*)$", output, re.MULTILINE) or ["no FAIL line"]
 
 
+# The check scripts print no figure line, so no row can cover their misses.
 def check_script(script, arguments):
     key = Path(script).stem
 
@@ -166,21 +166,7 @@ def check_script(script, arguments):
         rows = own_rows(key)
         if status == 0:
             return f"note: signoff/pending row '{key}' covers nothing" if rows else ""
-        items, named = failing_items(output)
-        if not rows:
-            raise StepFailed(f"exit {status}: {'; '.join(items)}")
-
-        # A named item counts as listed when a row's reason names it, with
-        # spaces for underscores. A script without named items is covered
-        # by any row under its key, so keep such rows short-lived.
-        missed = []
-        for item in items:
-            words = item.replace("_", " ").lower()
-            if named and not any(words in reason.lower() or item in reason for reason in rows):
-                missed.append(item)
-        if missed or "no FAIL line" in items:
-            raise StepFailed(f"exit {status}: not listed: {'; '.join(missed or items)}")
-        return "expected miss: " + "; ".join(f"{key}  {reason}" for reason in rows)
+        raise StepFailed(f"exit {status}: {'; '.join(failing_items(output))}")
     return step
 
 
@@ -228,18 +214,58 @@ def cases(log, timeout):
         return f"{len(new)} case files as committed"
 
 
+# A row covers a miss of an own check only when the check ran to its verdict
+# line without an error line, printed its figure, and that figure is at or
+# under the one the row lists in the same form (clock_balance_ps 11.8). A
+# check that could not run, or one without a figure line here, fails whatever
+# the rows say.
+FIGURES = {
+    "clock_balance":     "clock_balance_ps",
+    "eco_clock_balance": "clock_balance_ps",
+    "hold_buffers":      "hold_cells_max",
+    "eco_hold_buffers":  "hold_cells_max",
+}
+NUMBER = r"(\d+(?:\.\d+)?)"
+
+
+def listed_miss(key, rows, lines, status):
+    label = FIGURES.get(key)
+    if label is None:
+        raise StepFailed(f"exit {status}: {key} prints no figure, so its row cannot cover a miss")
+
+    errors = [line for line in lines if line.startswith("error:")]
+    verdicts = [line for line in lines if line.startswith("verdict: FAIL")]
+    figures = [float(match.group(1)) for line in lines
+               if (match := re.fullmatch(rf"{label}\s+{NUMBER}", line))]
+    if errors:
+        raise StepFailed(f"exit {status}, check did not run: {errors[0]}")
+    if len(verdicts) != 1 or len(figures) != 1:
+        raise StepFailed(f"exit {status}, check did not run: {len(verdicts)} verdict "
+                         f"and {len(figures)} {label} lines, last '{lines[-1] if lines else 'no output'}'")
+
+    figure = figures[0]
+    listed = [float(match.group(1)) for reason in rows
+              if (match := re.search(rf"\b{label} {NUMBER}\b", reason))]
+    if not listed:
+        raise StepFailed(f"{label} {figure:g}: the row under {key} lists no {label}")
+    if figure > max(listed):
+        raise StepFailed(f"{label} {figure:g} over the listed {max(listed):g}: {verdicts[0]}")
+    return f"expected miss: {label} {figure:g} within the listed {max(listed):g}  {key}"
+
+
 def own_make(key, target):
-    """A make target of an own check; a miss is expected only under its row."""
+    """A make target of an own check; a miss passes only within its row's figure."""
     def step(log, timeout):
         status, output = run(f"make --no-print-directory {target}", log, timeout)
         rows = own_rows(key)
-        lines = [line for line in output.strip().splitlines() if line.strip()]
-        last = lines[-1].strip() if lines else "no output"
+        lines = [line.strip() for line in output.splitlines() if line.strip()]
+        last = lines[-1] if lines else "no output"
         if status == 0:
             return f"note: signoff/pending row '{key}' covers nothing" if rows else last
-        if rows:
-            return f"expected miss: {key}  {rows[0]}"
-        raise StepFailed(f"exit {status}: {last}")
+        if not rows:
+            shown = [line for line in lines if line.startswith(("error:", "verdict: FAIL"))]
+            raise StepFailed(f"exit {status}: {shown[0] if shown else last}")
+        return listed_miss(key, rows, lines, status)
     return step
 
 
@@ -387,7 +413,14 @@ ECO_STEPS = [
                                        "BALANCE_SPEF_SS=build/signoff/kdh_eco/parasitics/SS.spef "
                                        "BALANCE_SPEF_FF=build/signoff/kdh_eco/parasitics/FF.spef")),
 ]
-NAMES = ([name for name, _, _ in STEPS] + [name for name, _, _ in WHOLE_SIGNOFF]
+
+# make signoff judges the clock balance on sign-off's extraction of each
+# corner under a key of its own, which no row covers.
+SIGNOFF_BALANCE = ("signoff_clock_balance", 15, own_make("signoff_clock_balance", "check-clock-balance "
+                   "BALANCE_SPEF_SS=build/signoff/kdh/parasitics/SS.spef "
+                   "BALANCE_SPEF_FF=build/signoff/kdh/parasitics/FF.spef"))
+
+NAMES = ([name for name, _, _ in STEPS] + [SIGNOFF_BALANCE[0]] + [name for name, _, _ in WHOLE_SIGNOFF]
          + [name for name, _, _ in ECO_STEPS])
 AFTER_FLOW = NAMES[NAMES.index("flow") + 1:]
 
@@ -425,9 +458,7 @@ def main():
         steps = []
         for step in STEPS:
             if step[0] == "clock_balance":
-                step = ("clock_balance", 15, own_make("clock_balance", "check-clock-balance "
-                        "BALANCE_SPEF_SS=build/signoff/kdh/parasitics/SS.spef "
-                        "BALANCE_SPEF_FF=build/signoff/kdh/parasitics/FF.spef"))
+                step = SIGNOFF_BALANCE
             if step[0] not in ("function", "eco_function", "early"):
                 steps.append(step)
             if step[0] == "flow":
