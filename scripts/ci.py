@@ -217,22 +217,20 @@ def cases(log, timeout):
 # A row covers a miss of an own check only when the check ran to its verdict
 # line without an error line, printed its figure, and that figure is at or
 # under the one the row lists in the same form (clock_balance_ps 11.8). A
-# check that could not run, or one without a figure line here, fails whatever
-# the rows say.
+# check that could not run, or one without a figure here, fails whatever the
+# rows say.
 FIGURES = {
-    "clock_balance":     "clock_balance_ps",
-    "eco_clock_balance": "clock_balance_ps",
-    "hold_buffers":      "hold_cells_max",
-    "eco_hold_buffers":  "hold_cells_max",
+    "clock_balance":         "clock_balance_ps",
+    "signoff_clock_balance": "clock_balance_ps",
+    "eco_clock_balance":     "clock_balance_ps",
+    "hold_buffers":          "hold_cells_max",
+    "eco_hold_buffers":      "hold_cells_max",
 }
 NUMBER = r"(\d+(?:\.\d+)?)"
 
 
-def listed_miss(key, rows, lines, status):
-    label = FIGURES.get(key)
-    if label is None:
-        raise StepFailed(f"exit {status}: {key} prints no figure, so its row cannot cover a miss")
-
+def judged_miss(key, rows, lines, status):
+    label = FIGURES[key]
     errors = [line for line in lines if line.startswith("error:")]
     verdicts = [line for line in lines if line.startswith("verdict: FAIL")]
     figures = [float(match.group(1)) for line in lines
@@ -246,6 +244,8 @@ def listed_miss(key, rows, lines, status):
     figure = figures[0]
     listed = [float(match.group(1)) for reason in rows
               if (match := re.search(rf"\b{label} {NUMBER}\b", reason))]
+    if not rows:
+        raise StepFailed(f"exit {status}: {label} {figure:g}, {verdicts[0]}")
     if not listed:
         raise StepFailed(f"{label} {figure:g}: the row under {key} lists no {label}")
     if figure > max(listed):
@@ -262,10 +262,13 @@ def own_make(key, target):
         last = lines[-1] if lines else "no output"
         if status == 0:
             return f"note: signoff/pending row '{key}' covers nothing" if rows else last
-        if not rows:
-            shown = [line for line in lines if line.startswith(("error:", "verdict: FAIL"))]
-            raise StepFailed(f"exit {status}: {shown[0] if shown else last}")
-        return listed_miss(key, rows, lines, status)
+        if key in FIGURES:
+            return judged_miss(key, rows, lines, status)
+        shown = [line for line in lines if line.startswith(("error:", "verdict: FAIL"))]
+        detail = shown[0] if shown else last
+        if rows:
+            raise StepFailed(f"exit {status}: {detail}; no row can cover a miss of {key}")
+        raise StepFailed(f"exit {status}: {detail}")
     return step
 
 
