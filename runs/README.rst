@@ -34,6 +34,7 @@ Run   Stage reached    WNS (ps)  TNS (ps)  Hold (ps) Overflow   DRC   Area (um2)
 024   sign-off (16)    +15.5     0         +7.2      --         0     117,574    024
 025   report (17)      +15.5     0         +7.2      --         --    117,574    025
 026   route, GDS (18)  +3.5      0         +6.9      --         0     117,574    026
+027   CI gate (19)     --        --        --        --         --    --         027
 ===== ================ ========= ========= ========= ========== ===== ========== ========
 
 Area is the core area. WNS and TNS are setup at SS, hold is the worst at
@@ -61,5 +62,7 @@ signoff`` from a clean checkout with the release bars, both databases; the
 ECO database's setup is +15.5 ps. (17) The clock tree by segment and the
 hold buffers by gate pair on run 024's frozen database, with sign-off's
 extraction. (18) Trials of the designed clock tree, from run 024's placed
-database; the figures are trial D7's, from the flow's own report. Run 014
-also holds trial layouts T1 to T5, listed in its record.
+database; the figures are trial D7's, from the flow's own report. (19) The
+gate of the project's own checks in ``make ci`` and ``make signoff``, shown
+on planted reports and inputs without a layout. Run 014 also holds trial
+layouts T1 to T5, listed in its record.
