@@ -25,6 +25,17 @@ foreach {launch capture} {clk lite_clk lite_clk clk} {
         -hold  [expr {$hold_uncertainty + $port_skew}]
 }
 
+# The second stage of each reset synchronizer samples on the falling edge,
+# so its paths have half a period. The SoC keeps each clock's duty cycle
+# within 50 +/- 2%, which these paths carry on top of the uncertainty.
+foreach {name period} {clk 680 lite_clk 1360} {
+    set duty_error [expr {0.02 * $period}]
+    set_clock_uncertainty -rise_from [get_clocks $name] -fall_to [get_clocks $name] \
+        -setup [expr {$setup_uncertainty + $duty_error}]
+    set_clock_uncertainty -fall_from [get_clocks $name] -rise_to [get_clocks $name] \
+        -setup [expr {$setup_uncertainty + $duty_error}]
+}
+
 # Propagated once the tree is built
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]

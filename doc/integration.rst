@@ -28,6 +28,11 @@ setup and hold uncertainty between the two clocks, and the hold margin of the
 crossing registers is sized for them. A larger skew is not covered by the
 block's sign-off.
 
+The duty cycle of each clock must stay within 50 +/- 2% (13.6 ps on ``clk``,
+27.2 ps on ``lite_clk``). The second stage of each reset synchronizer samples
+on the falling edge, and the block's constraints charge this error to the
+half-period paths from and to it.
+
 1.2 Scan shift
 --------------
 
