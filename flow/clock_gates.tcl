@@ -37,7 +37,10 @@ proc kdh_gate_groups {sinks span least most dbu} {
     [kdh_gate_groups [lrange $sorted $middle end] $span $least $most $dbu]]
 }
 
-# Drive by the sinks of a group, as the leaf buffers of the tree are sized
+# Drive by the sinks of a group, as the leaf buffers of the tree are sized.
+# The gates are SLVT, since their enable arrives from kp_tready at the end of
+# the port's budget and the SLVT gate's enable setup is about 20 ps shorter
+# at SS (36 against 60 ps for ICGx3).
 proc kdh_gate_master {group} {
   set count [llength $group]
   foreach {most size} {8 ICGx2 16 ICGx3 24 ICGx4 32 ICGx5} {
@@ -45,7 +48,7 @@ proc kdh_gate_master {group} {
       break
     }
   }
-  return [[ord::get_db] findMaster ${size}_ASAP7_75t_R]
+  return [[ord::get_db] findMaster ${size}_ASAP7_75t_SL]
 }
 
 proc kdh_centre {group} {

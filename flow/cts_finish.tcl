@@ -15,6 +15,42 @@ proc kdh_driver {net} {
 }
 
 # ------------------------------------------------------------------------------
+# Falling-edge synchronizer stages
+# ------------------------------------------------------------------------------
+
+# The core's falling-edge stage clears port registers on both die edges in
+# half a period. It moves three buffers up the tree from its leaf, about
+# 150 ps earlier, which the paths to the ports take and the half period from
+# the first stage can spare. The register port's stage has a whole core
+# period and stays where the tree put it.
+set falling {}
+foreach inst [$block getInsts] {
+  if {[string match DFFLQN* [[$inst getMaster] getName]]} {
+    lappend falling $inst
+  }
+}
+if {[llength $falling] != 2} {
+  utl::error FLW 918 "Found [llength $falling] falling-edge flops, not the 2 synchronizer stages."
+}
+foreach inst $falling {
+  if {![string match u_rst_core.* [$inst getName]]} {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  set net [$clock_pin getNet]
+  for {set level 0} {$level < 3} {incr level} {
+    set driver [kdh_driver $net]
+    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+      utl::error FLW 920 "The tree above [$net getName] has no buffer at level $level."
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  $clock_pin disconnect
+  $clock_pin connect $net
+  puts "Falling-edge stage [$inst getName] on [$net getName]"
+}
+
+# ------------------------------------------------------------------------------
 # Constraints with the tree
 # ------------------------------------------------------------------------------
 

@@ -62,7 +62,10 @@ module kdh_emit (
   logic         out_free;
   logic         load_header;
   logic         load_word;
-  logic         load;
+
+  // Kept as a net, so that synthesis leaves kp_tready, which arrives late
+  // from the port, near the enable of the data gate
+  (* keep *) logic load;
 
   assign rec_pop     = rec_valid && !held;
   assign out_free    = !kp_tvalid || kp_tready;
@@ -171,22 +174,21 @@ module kdh_emit (
     kp_tdata <= (beat == 3'd0) ? header : desc_rdata;
 
   always_ff @(posedge clk) begin
-    if (core_rst || core_rst_early)
-      kp_tvalid <= 1'b0;
-    else if (load)
-      kp_tvalid <= 1'b1;
-    else if (kp_tready)
-      kp_tvalid <= 1'b0;
-  end
-
-  always_ff @(posedge clk) begin
     if (core_rst) begin
-      kp_tlast <= 1'b0;
-      kp_tuser <= '0;
+      kp_tvalid <= 1'b0;
+      kp_tlast  <= 1'b0;
+      kp_tuser  <= '0;
     end else if (load) begin
-      kp_tlast <= held_eof || beat == 3'd4;
-      kp_tuser <= (beat == 3'd0) ? {1'b1, held_eof} : 2'b00;
+      kp_tvalid <= 1'b1;
+      kp_tlast  <= held_eof || beat == 3'd4;
+      kp_tuser  <= (beat == 3'd0) ? {1'b1, held_eof} : 2'b00;
+    end else if (kp_tready) begin
+      kp_tvalid <= 1'b0;
     end
+
+    // Low from the edge at which the reset asserts
+    if (core_rst_early)
+      kp_tvalid <= 1'b0;
   end
 
   // ===========================================================================
