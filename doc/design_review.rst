@@ -322,6 +322,67 @@ C6  Counts and words: the     minor    Plan section 5.4       Review of the
     given.
 === ========================= ======== ====================== ================
 
+The reset synchronizers with a falling-edge second stage (plan section 5.2)
+were reviewed from the requirements and the plan alone. The cases worked were
+a reset falling in each phase of its clock, the release and the first access
+after it, each reset alone and both together, a reset in each cycle of an
+access between the clocks, the minimum lengths, shift mode and the functional
+reset after it, and the half-period paths across the die. Row S1 is the
+defect that the change mends. The findings are listed below.
+
+=== ========================= ======== ====================== ================
+ID  Failing case              Severity Fix                    Covered by
+=== ========================= ======== ====================== ================
+S1  ``rst_n`` falls between   serious  Plan section 5.2: the  ``+test=core_reset``,
+    ``clk`` edges 0 and 1.             second synchronizer    ``+test=lite_reset``
+    The domain is in reset             stage samples on the   (outputs checked
+    from edge 2, but                   falling edge and       at every edge of
+    ``feat_tready`` falls              clears the handshake   the reset)
+    only at edge 3, so a               outputs, so they fall
+    beat offered at edge 3             at edge 2. Interface
+    is taken and lost, and             specification,
+    with it the frame when it          sections 6.2 and 6.3.
+    is a first beat.
+    ``kp_tvalid`` and the
+    register port's outputs
+    behave alike.
+S2  One falling-edge stage    serious  Not changed: the path  Sign-off slack
+    clears ``feat_tready``             is timed and repaired  check, run 029
+    on the west edge and               as any other. Three
+    ``kp_tvalid`` on the east          rising stages would
+    edge, about 390 um                 keep the port open one
+    apart, in half a period            edge longer, the case
+    (about 160 ps of wire              S1 removes.
+    after the register, gate,
+    derate and uncertainty).
+S3  The first stage is on a   serious  Not changed: sign-off  Sign-off
+    scan chain, so its output          judges crossings in    crossings check,
+    also drives the next               functional mode with   run 029
+    flop's scan input, a               ``scan_en`` held at 0,
+    second load on the                 where the scan input
+    metastable node.                   is not a path. The
+                                       load is counted in the
+                                       resolution time of S6.
+S4  The half-period paths     minor    Integration notes      Sign-off slack
+    assume a 50% duty cycle.           section 1.1: 50 +/- 2% check
+    At 45% the ``clk`` path            on each clock, which
+    loses 34 ps.                       the constraints charge
+                                       to these paths.
+S5  A clock gate over an      minor    Plan section 5.2: the  ``+test=core_reset``
+    output register would              eight registers are on
+    keep it high at the first          free-running clocks.
+    edge of the reset.
+S6  The first stage has       minor    Plan section 5.2 gives Review of the
+    about 225 ps to resolve            the net time.          section
+    at SS, against 565 ps
+    before the change, and
+    the plan gave 340 ps.
+S7  ``scan_mode`` bypasses    minor    Not changed: shift is  Scan shift
+    the domain resets but not          the only test mode,    simulation
+    the new early taps.                and a functional reset
+                                       follows it.
+=== ========================= ======== ====================== ================
+
 2 Checked without a fault
 =========================
 
@@ -350,3 +411,13 @@ The following were recomputed from the plan and found to close:
 - scan shift with the gate copies, each opened by ``scan_en``
 - the designed tree's cells against the SLVT limit and the reserved M7
   tracks
+- reset entry and release at each phase of the reset's fall, against
+  interface specification sections 6.2 to 6.4, for each domain alone and
+  both together
+- a reset in each cycle of an access between the clocks, with both ends of
+  the handshake cleared at unchanged edges
+- the minimum reset lengths of interface specification section 6.1
+- hold on the half-period paths at FF, and the ``lite_clk`` half-period
+  paths at SS
+- shift mode and the functional reset after it, and the four-state run after
+  reset

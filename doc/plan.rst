@@ -374,17 +374,19 @@ edge, so the outputs are low from the rising edge at which the domain enters
 reset, and no port accepts a transfer in the first cycle of a reset. The
 domain's own reset is the second stage retimed by a rising-edge flip-flop, so
 it asserts and releases at the same edges as before, and the outputs rise no
-earlier. The first stage has half a cycle (340 ps on ``clk``) to resolve. The
-two falling-edge stages are the design's only falling-edge flip-flops and stay
-out of the scan chains. A clock gate over registers with a synchronous reset
-opens while its domain is in reset, so that the reset reaches them. A gate
-over registers without a reset stays closed in reset, and its enable is either
-its plain enable or a register next to the gate that equals it cycle for
-cycle; no gate over registers with a reset takes a registered enable. Both
-ends of each handshake between the domains are cleared while either domain is
-in reset. Each domain reads the other's synchronized reset directly, which is
-safe because the clocks are synchronous, and a request is taken only when both
-domains are out of reset.
+earlier. The first stage has half a cycle to resolve, about 225 ps on ``clk``
+at SS after its clock-to-output and the second stage's setup. The eight output
+registers are on free-running clocks, so no clock gate can hold one of them
+for an edge. The two falling-edge stages are the design's only falling-edge
+flip-flops and stay out of the scan chains. A clock gate over registers with a
+synchronous reset opens while its domain is in reset, so that the reset
+reaches them. A gate over registers without a reset stays closed in reset, and
+its enable is either its plain enable or a register next to the gate that
+equals it cycle for cycle; no gate over registers with a reset takes a
+registered enable. Both ends of each handshake between the domains are cleared
+while either domain is in reset. Each domain reads the other's synchronized
+reset directly, which is safe because the clocks are synchronous, and a
+request is taken only when both domains are out of reset.
 
 5.3 Modes and scan
 ------------------
