@@ -346,15 +346,15 @@ S1  ``rst_n`` falls between   serious  Plan section 5.2: the  ``+test=core_reset
     ``kp_tvalid`` and the
     register port's outputs
     behave alike.
-S2  One falling-edge stage    serious  Not changed: the path  Sign-off slack
-    clears ``feat_tready``             is timed and repaired  check, run 029
-    on the west edge and               as any other. Three
-    ``kp_tvalid`` on the east          rising stages would
-    edge, about 390 um                 keep the port open one
-    apart, in half a period            edge longer, the case
-    (about 160 ps of wire              S1 removes.
-    after the register, gate,
-    derate and uncertainty).
+S2  One falling-edge stage    serious  Plan section 5.2: the  Sign-off slack
+    clears ``feat_tready``             core's stage is        check, run 029
+    on the west edge and               clocked three buffers
+    ``kp_tvalid`` on the east          up the tree, about 150
+    edge, about 390 um                 ps early. Three rising
+    apart, in half a period            stages would keep the
+    (about 160 ps of wire              port open one edge
+    after the register, gate,          longer, the case S1
+    derate and uncertainty).           removes.
 S3  The first stage is on a   serious  Not changed: sign-off  Sign-off
     scan chain, so its output          judges crossings in    crossings check,
     also drives the next               functional mode with   run 029
@@ -372,11 +372,11 @@ S5  A clock gate over an      minor    Plan section 5.2: the  ``+test=core_reset
     output register would              eight registers are on
     keep it high at the first          free-running clocks.
     edge of the reset.
-S6  The first stage has       minor    Plan section 5.2 gives Review of the
-    about 225 ps to resolve            the net time.          section
-    at SS, against 565 ps
-    before the change, and
-    the plan gave 340 ps.
+S6  The first stage has       minor    Plan section 5.2 gives Sign-off slack
+    about 225 ps to resolve            the slack of the path  check, run 029
+    at SS, against 565 ps              to the second stage,
+    before the change, and             which is its time to
+    the plan gave 340 ps.              resolve.
 S7  ``scan_mode`` bypasses    minor    Not changed: shift is  Scan shift
     the domain resets but not          the only test mode,    simulation
     the new early taps.                and a functional reset

@@ -374,8 +374,12 @@ edge, so the outputs are low from the rising edge at which the domain enters
 reset, and no port accepts a transfer in the first cycle of a reset. The
 domain's own reset is the second stage retimed by a rising-edge flip-flop, so
 it asserts and releases at the same edges as before, and the outputs rise no
-earlier. The first stage has half a cycle to resolve, about 225 ps on ``clk``
-at SS after its clock-to-output and the second stage's setup. The eight output
+earlier. The core's second stage is clocked three buffers up the tree from its
+first stage's leaf, about 150 ps early, so that its half-period paths to
+``feat_tready`` on the west edge and ``kp_tvalid`` on the east edge have room.
+The first stage has half a cycle, less that lead, to resolve, which left 73.7
+ps of slack at SS in run 029 (the flow's extraction). The register port's
+second stage stays on its first stage's leaf, with 680 ps. The eight output
 registers are on free-running clocks, so no clock gate can hold one of them
 for an edge. The two falling-edge stages are the design's only falling-edge
 flip-flops and stay out of the scan chains. A clock gate over registers with a
