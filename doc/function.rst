@@ -163,12 +163,15 @@ With 32 lanes the bound is 572 cycles, and rows of 320 positions measure
 the mean number of cycles between accepted first beats of positions over at
 least two rows of 320 positions.
 
-A continuous stream takes 111 cycles a frame more at 64 lanes and 103 at 32
-lanes, because a centre starts only when the record queue has room for five
-records and the last centre of a frame keeps five reserved until it is
-decided. A stream of 4 x 4 frames, the smallest, measures 296.94 cycles a
-position at 64 lanes and 578.44 at 32 lanes (run 028), so at 64 lanes the
-required 300 cycles are met at every frame size.
+A continuous stream takes up to 132 cycles a frame more at 64 lanes and 124
+at 32 lanes. A centre starts only when the record queue has room for five
+records, and the last centre of a frame keeps five reserved until its four
+decisions are taken. When all four are keypoints, their records and the
+end-of-frame record take five of the eight entries, so two of them must leave
+before the next frame's first centre can start. A stream of 4 x 4 frames,
+the smallest, therefore takes at most 298.25 cycles a position at 64 lanes
+and 579.75 at 32 lanes (run 030), so at 64 lanes the required 300 cycles are
+met at every frame size.
 
 9 Pointwise rounding of the ECO database
 ========================================

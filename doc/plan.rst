@@ -180,15 +180,17 @@ waiting for another position, at the end of a frame as well.
 At 292 cycles the 76,800 centres of a frame take 22.4 million cycles, or 15.3
 ms at 1.47 GHz, which is 65 frames/s. The required 300 cycles give 63.8
 frames/s. In a continuous stream the padding row of a frame is computed while
-the first row of the next frame enters, but a frame still costs 111 cycles
-beyond the schedule. Its first centre waits for room for five records in the
-record queue, which the last centre of the frame before keeps reserved until
-it is decided, about 400 cycles after its start (run 028). The schedule runs
-290 cycles a position, and the 2 cycles of margin are not used, since a pass
-change costs no cycle. The bench figure is the input rate from the first
-position of row 1 to the last input position of the frame. The three-slot
-window lets the last positions enter about two positions ahead of the lanes,
-so the figure reads about 0.6 cycles below the schedule length.
+the first row of the next frame enters, but a frame still costs up to 132
+cycles beyond the schedule. Its first centre waits for room for five records
+in the record queue, which the last centre of the frame before keeps reserved
+until it is decided, about 400 cycles after its start. When all four
+decisions of that centre are keypoints, two of their records must also leave
+the queue, which takes 21 cycles more while ``kp_tready`` is high (run 030).
+The schedule runs 290 cycles a position, and the 2 cycles of margin are not
+used, since a pass change costs no cycle. The bench figure is the input rate
+from the first position of row 1 to the last input position of the frame.
+The three-slot window lets the last positions enter about two positions ahead
+of the lanes, so the figure reads about 0.6 cycles below the schedule length.
 
 The requantizer's 31-bit product register holds every product that the
 layers can give: a sum of 128 products of two INT8 values is at most 2^21 in

@@ -37,6 +37,7 @@ Run   Stage reached    WNS (ps)  TNS (ps)  Hold (ps) Overflow   DRC   Area (um2)
 027   CI gate (19)     --        --        --        --         --    --         027
 028   bench (20)       --        --        --        --         --    --         028
 029   sign-off (21)    +8.0      0         +7.8      --         0     117,574    029
+030   bench (22)       --        --        --        --         --    --         030
 ===== ================ ========= ========= ========= ========== ===== ========== ========
 
 Area is the core area. WNS and TNS are setup at SS, hold is the worst at
@@ -70,5 +71,8 @@ on planted reports and inputs without a layout. (20) Short simulations of the
 RTL with a copy of the bench: streams of small frames at 64 and 32 lanes, and
 rows of 320 at 32 lanes. (21) Release 1.3: ``make signoff`` from a clean
 checkout with the release bars, both databases, after the reset mend; the
-setup is +7.95 ps, and the record lists the layout trials before it. Run
+setup is +7.95 ps, and the record lists the layout trials before it. (22)
+Short simulations of the RTL with a copy of the bench: streams of small
+frames with random and with zero head weights, and frames that give every
+keypoint pattern of a frame's last four decisions, at 64 and 32 lanes. Run
 014 also holds trial layouts T1 to T5, listed in its record.
