@@ -8,8 +8,8 @@ Run 030: worst cost of a frame in a continuous stream
 Run 028 gave the cost of a frame in a continuous stream as 111 cycles at 64
 lanes and 103 at 32 lanes, from streams with about 12% keypoints. Frames whose
 last centres are keypoints cost more, so those figures were not a bound. The
-function specification (section 8) and the plan (section 3.1) stated them as
-the cost of any stream.
+function specification (section 8) and the design specification (section
+3.1) stated them as the cost of any stream.
 
 2 Method
 ========
@@ -106,8 +106,8 @@ the second record leaves, 21 cycles after the first.
 
 At 64 lanes the worst frame of the smallest size takes 298.25 cycles a
 position, so the required 300 are met at every size and the design stays as
-it is. The function specification (section 8) and the plan (section 3.1) now
-give the bound and its cause.
+it is. The function specification (section 8) and the design specification
+(section 3.1) now give the bound and its cause.
 
 5 Not covered
 =============
