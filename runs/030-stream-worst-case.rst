@@ -16,8 +16,8 @@ function specification (section 8) and the design specification (section
 
 The run measured the RTL at commit ecd5c1a (RTL last changed at 263488b) in
 short simulations, in ``build/run030``. Nothing of the harness is committed.
-It repeats the harness of run 028 with three changes. The case scripts set
-THRESHOLD to 0, and the copy of the bench prints, besides the accepted frame
+It repeats the harness of run 028, except that the case scripts set
+THRESHOLD to 0 and the copy of the bench prints, besides the accepted frame
 starts, the cycle of the end-of-frame push, the number of keypoint records
 pushed in the 12 cycles before it, and the cycle at which the first centre of
 the next frame starts, each counted from the start of the last centre of the
@@ -28,7 +28,7 @@ of two frames, less the positions of a frame times 290 cycles (64 lanes) or
 Three kinds of stream were run, each at 64 and 32 lanes:
 
 * A: nine frames of random weights and features (seed 128), at seven sizes
-  from 4 x 4 to 9 x 4.
+  (4x4, 5x4, 4x5, 4x6, 6x6, 8x6 and 9x4).
 * B: the same with every head weight 0, so every centre scores 16384 and is
   a keypoint.
 * P: eighteen 4 x 4 frames in which one channel alone drives a flat score,
@@ -56,8 +56,7 @@ Lanes Sizes     A: cost       B: cost       B: cycles a
 
 In A, no frame ended on more than one keypoint among its last four
 decisions, since two neighbours are both keypoints only when their scores
-tie. The
-P stream gave these costs for the patterns of the last four decisions, with
+tie. The P stream gave these costs for the patterns of the last four decisions, with
 the probe's count of keypoint records equal to the pattern in every frame.
 
 ================================================== ============ ============
