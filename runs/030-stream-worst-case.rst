@@ -56,8 +56,9 @@ Lanes Sizes     A: cost       B: cost       B: cycles a
 
 In A, no frame ended on more than one keypoint among its last four
 decisions, since two neighbours are both keypoints only when their scores
-tie. The P stream gave these costs for the patterns of the last four decisions, with
-the probe's count of keypoint records equal to the pattern in every frame.
+tie. The P stream gave these costs for the patterns of the last four
+decisions, with the probe's count of keypoint records equal to the pattern in
+every frame.
 
 ================================================== ============ ============
 Keypoints among (2, 2), (2, 3), (3, 2), (3, 3)     64 lanes     32 lanes
